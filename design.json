@@ -1,0 +1,42 @@
+{
+  "top": "urmia_cse",
+  "files": [
+    "rtl/cse_pkg.sv",
+    "rtl/cse_sync.sv",
+    "rtl/cse_reset_sync.sv",
+    "rtl/cse_clock_gate.sv",
+    "rtl/cse_sram_pfb.sv",
+    "rtl/cse_sram_rf128.sv",
+    "rtl/cse_sram_rf64.sv",
+    "rtl/cse_regs.sv",
+    "rtl/cse_fetch.sv",
+    "rtl/cse_rob.sv",
+    "rtl/cse_pfb.sv",
+    "rtl/cse_lane.sv",
+    "rtl/cse_fault.sv",
+    "rtl/cse_progress.sv",
+    "rtl/urmia_cse.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.9, "target_ns": 0.9},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "urmia_cse_tb",
+    "files": [],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/urmia_cse_func.sdc"]},
+  "goal": {"figure": "bench_descriptors_per_cycle", "claimed": 2.0},
+  "lineage": {"kind": "own", "documents": []}
+}

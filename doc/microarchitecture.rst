@@ -1,0 +1,125 @@
+Urmia-CSE microarchitecture
+===========================
+
+The engine is built from seven units that meet in ``urmia_cse``. Every signal between
+units is in the ``clk`` domain, synchronous to its rising edge, and every unit is reset
+by ``core_reset`` (active high, synchronous), which the register block makes.
+An event is a one-cycle pulse. A request with ``valid`` and ``ready`` (or ``grant``)
+takes effect in the cycle in which both are 1. Unless stated, a unit drives its
+outputs from registers, so a receiver can use them at once.
+
+Queue state is spread over the units that need it every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Held in
+     - Notes
+   * - enable, error and its code, ring size, ``PROTOCOL_ERROR``
+     - ``cse_regs``
+     - ``queue_active`` is enable and not error
+   * - ring base, PASID
+     - ``cse_fetch``, queue-state SRAM
+     - read port shared by fetch, the page request and APB read-back
+   * - ``P``, ``F``, reads outstanding
+     - ``cse_fetch``
+     -
+   * - reorder entries and their beats
+     - ``cse_rob``
+     -
+   * - landed index ``W``, issue index ``I``
+     - ``cse_lane`` of the queue
+     - ``W`` counts descriptors written into the prefetch buffer
+   * - slots (queue, ring index, saved flag), epoch, frozen, restart point
+     - ``cse_fault``
+     -
+   * - ``C``, counter store
+     - ``cse_progress``
+     -
+
+Unit boundaries
+---------------
+
+Queue control
+~~~~~~~~~~~~~
+
+* ``queue_start_valid`` and ``queue_start_id`` pulse when software enables an idle
+  queue. Every unit then returns the queue's indices to 0.
+* ``queue_active[q]`` is 1 while queue ``q`` may fetch and allocate new slots. An
+  error event makes it 0 from the cycle after the event.
+* ``order_error_valid``, ``page_error_valid`` and ``protocol_error_set`` are events
+  into the register block.
+
+Drain
+~~~~~
+
+The reorder buffer drains one beat per cycle, in allocation order, into the west
+station (banks 0 to 3) or the east station (banks 4 to 7). ``drain_valid[s]`` is set
+for one station at a time. ``drain_index`` is the even ring index of the beat and
+``drain_halves`` says which of the two descriptors are written (bit 0 the even one,
+bits 255:0). Beats of a queue that is not active, or with an error response, never
+reach the drain. The prefetch buffer writes the two halves into banks
+``drain_index mod 8`` and the next one, row ``4 q + (index mod 32) / 8``.
+
+Landed descriptors
+~~~~~~~~~~~~~~~~~~
+
+``land_valid``, ``land_queue`` and ``land_count`` (1 or 2) pulse in the first cycle in
+which a read of the written descriptors returns the new data. The owning lane raises
+``W`` by ``land_count``.
+
+Prefetch buffer reads
+~~~~~~~~~~~~~~~~~~~~~
+
+A lane asks for index ``pfb_read_index`` of ``pfb_read_queue`` and, with
+``pfb_read_two``, the next index too. The two lie in different banks. The buffer
+grants in the same cycle, or refuses because a drain write or another lane holds one
+of the banks. ``pfb_read_data_valid`` marks the data a fixed number of cycles after
+the grant, with the first descriptor in bits 255:0.
+
+Slot allocation
+~~~~~~~~~~~~~~~
+
+A lane asks for the slot of (``alloc_queue``, ``alloc_index``) from a register. The
+fault unit answers in the same cycle.
+
+* If a valid slot holds that queue and index, ``alloc_ready`` is 1 with that tag,
+  ``alloc_reissue`` = 1 and ``alloc_saved`` = the slot's saved flag.
+* Otherwise, if a slot is free, ``alloc_ready`` is 1 with a free tag, which becomes
+  valid for that queue and index with its saved flag clear.
+* Otherwise ``alloc_ready`` is 0 and the lane asks again.
+
+A lane asks for a new slot only for an active queue that is not frozen, and for a
+reissue only for an index below the issue index that the queue had when it was
+rewound.
+
+Restart
+~~~~~~~
+
+* ``queue_frozen[q]`` is 1 from the cycle after a FAULT of ``q`` is taken until the
+  cycle after its rewind, or after the error event of a failed response. While it is
+  1, the lane neither reads nor allocates for ``q``, drops ``q``'s descriptors and
+  commands as they reach any stage, and does not load a command of ``q`` into its
+  port register.
+* ``restart_valid[j]`` and ``restart_queue[j]`` are the registered result of the
+  restart select, one copy for each lane. In that cycle lane ``j`` drops every
+  command of the queue in every stage but a port register that offers it.
+* ``rewind_valid``, ``rewind_queue`` and ``rewind_index`` pulse on a successful page
+  response. The lane records its issue index as the reissue limit and sets it to
+  ``rewind_index``. ``queue_epoch[q]`` toggles in the same cycle.
+
+Counter store reads
+~~~~~~~~~~~~~~~~~~~
+
+For a reissue with the saved flag set, the lane reads entry (``q``, index mod 8).
+``counter_read_ready`` accepts the read, and the remaining count comes with
+``counter_read_data_valid`` exactly two cycles later.
+
+Reports
+~~~~~~~
+
+The progress unit checks each report against ``slot_valid``, ``slot_queue`` and
+``slot_index``, writes the counter store, and passes events to the fault unit:
+``report_saved`` (PROGRESS or FAULT, after the write), ``report_done`` and
+``report_fault`` with the page and access.
