@@ -386,7 +386,23 @@ On a FAULT for queue ``q``:
 On a successful page response the queue's epoch is toggled, and every command of the
 set is reissued in ring order from the restart point, with its old tag and the
 progress given above. Issue then goes on as usual. On a failed response the epoch is
-toggled, the set's slots are freed and the queue enters error (code 3).
+toggled, the set's slots are freed and the queue enters error (code 3). ``C`` is not
+raised for the freed commands, and no DONE for them is expected.
+
+The timing of a fault, counted from the cycle ``t`` in which the FAULT is taken from
+the progress port:
+
+* a slot may still be allocated to the queue in cycle ``t``;
+* from ``t + 1`` no slot is allocated to it, and the restart select may read the slot
+  table, so the set holds every slot allocated up to ``t``;
+* commands of the queue are dropped inside the lane from ``t + 2`` at the latest.
+
+A FAULT that arrives while the queue is still reissuing ends that reissue. The new
+restart point is again the oldest command in flight. A reissued command may carry a
+remaining count of 0, when its last report said that it was finished, and the
+dispatcher must answer it with DONE. A command that the dispatcher accepts in the
+cycle in which it raises the queue's FAULT is stopped with the others. One epoch bit
+is enough because each command port delivers its commands in order.
 
 Page ports
 ----------
