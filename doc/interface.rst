@@ -37,7 +37,9 @@ Clocks and resets
 
 The core domain is in reset from the second ``clk`` edge after ``rst_n`` is seen low
 until the second ``clk`` edge after it is seen high, and the APB domain likewise on
-``pclk``. While a domain is in reset, none of its ports accepts or offers a transfer:
+``pclk``, where the release can come one ``pclk`` edge later because it also waits for
+the core clock's view of ``presetn``. At power-up both resets must be asserted
+together at least once, so that the crossings start from a known state. While a domain is in reset, none of its ports accepts or offers a transfer:
 ``axi_arvalid``, ``axi_rready``, ``page_req_valid``, ``page_rsp_ready``, ``cmd_valid``
 and ``prog_ready`` are 0 during a core reset, and ``apb_pready`` is 0 during an APB
 reset. The link partners on the AXI, page and command ports share ``rst_n``, so no
@@ -66,7 +68,8 @@ Accesses must be word aligned. ``apb_pslverr`` is valid in the cycle in which
 
 * An access that starts while the APB side sees the core in reset completes in its
   first access cycle with ``apb_pslverr`` = 1. A write then has no effect and a read
-  returns 0.
+  returns 0. The APB side sees the start and the end of a core reset up to 3 ``pclk``
+  cycles after the core domain does.
 * A doorbell write is posted into the doorbell FIFO and completes in its first access
   cycle (two ``pclk`` cycles in all) unless the FIFO is full, in which case
   ``apb_pready`` stays 0 until there is room.
@@ -74,7 +77,8 @@ Accesses must be word aligned. ``apb_pslverr`` is valid in the cycle in which
   ``apb_pready`` at 0 until the core has performed it. It starts only after every
   earlier doorbell has been taken by the core, so APB order is kept.
 * An access to an address not listed below completes with ``apb_pslverr`` = 1 and
-  has no effect. A read returns 0.
+  has no effect. A read returns 0. Address bits 1:0 are ignored.
+* A write to a read-only register completes without error and has no effect.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -235,8 +239,11 @@ Errors
    * - 4
      - doorbell overflow
 
-A queue in error behaves as a disabled queue. The first error's code is kept until
-the queue is enabled again.
+A queue in error behaves as a disabled queue for fetch and allocation. Its enable bit
+stays as software wrote it, so the ring registers stay locked and software recovers
+the queue by writing 0 and then 1 to ``QUEUE_CTRL`` once it is idle. The first error's
+code is kept until the queue is enabled again, and of two errors in the same cycle the
+lower code is kept. Errors are recorded for a disabled queue too.
 
 Descriptors
 -----------
