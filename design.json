@@ -8,35 +8,93 @@
     "rtl/cse_sram_pfb.sv",
     "rtl/cse_sram_rf128.sv",
     "rtl/cse_sram_rf64.sv",
+    "rtl/cse_async_fifo.sv",
+    "rtl/cse_handshake.sv",
     "rtl/cse_regs.sv",
     "rtl/cse_fetch.sv",
     "rtl/cse_rob.sv",
     "rtl/cse_pfb.sv",
+    "rtl/cse_lane_queue.sv",
+    "rtl/cse_resume_address.sv",
     "rtl/cse_lane.sv",
+    "rtl/cse_restart_select.sv",
     "rtl/cse_fault.sv",
     "rtl/cse_progress.sv",
     "rtl/urmia_cse.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9, "target_ns": 0.9},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9,
+      "target_ns": 0.9
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "urmia_cse_tb",
-    "files": [],
-    "inc": [],
+    "files": [
+      "tb/bench_if.sv",
+      "tb/cse_bench_pkg.sv",
+      "tb/port_checks.sv",
+      "tb/urmia_cse_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=lockstep",
+      "+test=single_queue",
+      "+test=faults",
+      "+test=half_beat",
+      "+test=resets",
+      "+test=reenable",
+      "+test=rings",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/urmia_cse_func.sdc"]},
-  "goal": {"figure": "bench_descriptors_per_cycle", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/urmia_cse_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_descriptors_per_cycle",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
