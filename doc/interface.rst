@@ -396,8 +396,10 @@ progress given above. Issue then goes on as usual. On a failed response the epoc
 toggled, the set's slots are freed and the queue enters error (code 3). ``C`` is not
 raised for the freed commands, and no DONE for them is expected.
 
-The timing of a fault, counted from the cycle ``t`` in which the FAULT is taken from
-the progress port:
+A FAULT acts three cycles after it is taken at the pin (port register, station,
+event), or later while another port's FAULT acts, since one FAULT acts per cycle.
+``prog_ready`` of the port is 0 for the two cycles after it takes a FAULT. The timing
+of a fault, counted from the cycle ``t`` in which it acts:
 
 * a slot may still be allocated to the queue in cycle ``t``;
 * from ``t + 1`` no slot is allocated to it, and the restart select may read the slot

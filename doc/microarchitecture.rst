@@ -72,11 +72,15 @@ which a read of the written descriptors returns the new data. The owning lane ra
 Prefetch buffer reads
 ~~~~~~~~~~~~~~~~~~~~~
 
-A lane asks for index ``pfb_read_index`` of ``pfb_read_queue`` and, with
-``pfb_read_two``, the next index too. The two lie in different banks. The buffer
-grants in the same cycle, or refuses because a drain write or another lane holds one
-of the banks. ``pfb_read_data_valid`` marks the data a fixed number of cycles after
-the grant, with the first descriptor in bits 255:0.
+A lane asks for slot ``pfb_read_index`` (the ring index modulo 32) of
+``pfb_read_queue`` and, with ``pfb_read_two``, the next slot too. The two lie in
+different banks. The buffer grants in the same cycle, or refuses because a drain
+write or another lane holds one of the banks. ``pfb_write_next`` tells the lanes which
+banks the drain writes in the next cycle, so that a lane's pick avoids them. Without
+it about three reads in eight would be refused. ``pfb_read_valid`` comes straight
+from a register, so a read granted in the first cycle of a freeze is dropped inside
+the lane. ``pfb_read_data_valid`` marks the data two cycles after the grant, with the
+first descriptor in bits 255:0.
 
 Slot allocation
 ~~~~~~~~~~~~~~~
@@ -86,13 +90,21 @@ fault unit answers in the same cycle.
 
 * If a valid slot holds that queue and index, ``alloc_ready`` is 1 with that tag,
   ``alloc_reissue`` = 1 and ``alloc_saved`` = the slot's saved flag.
-* Otherwise, if a slot is free, ``alloc_ready`` is 1 with a free tag, which becomes
-  valid for that queue and index with its saved flag clear.
-* Otherwise ``alloc_ready`` is 0 and the lane asks again.
+* Otherwise, if the lane's entry of the free pool holds a slot, ``alloc_ready`` is 1
+  with that tag, which becomes valid for that queue and index with its saved flag
+  clear. The pool holds ``NUM_LANES`` registered free slots, each offered to one lane
+  in turn, so the answer rests on registers and the lookup alone.
+* Otherwise ``alloc_ready`` is 0 and the lane asks again. A slot freed by DONE reaches
+  the pool two cycles later, and when slots are scarce a lane can wait up to
+  ``NUM_LANES - 1`` cycles for its turn.
 
-A lane asks for a new slot only for an active queue that is not frozen, and for a
-reissue only for an index below the issue index that the queue had when it was
-rewound.
+The lane asks from its decode register, one slot a cycle, and gates
+``alloc_valid`` in the same cycle by the freeze, the queue's activity, its epoch and
+the squash. The fault unit's answer depends only on the queue and index, so its lookup
+has about 300 ps of the cycle. A lane asks for a new slot only for an active queue
+that is not frozen, and for a reissue only for an index below the reissue limit: the
+larger of the limit it already had and its issue index when the queue was rewound, so
+a second fault before the reissue ends keeps the rest of the range.
 
 Restart
 ~~~~~~~
@@ -122,4 +134,6 @@ Reports
 The progress unit checks each report against ``slot_valid``, ``slot_queue`` and
 ``slot_index``, writes the counter store, and passes events to the fault unit:
 ``report_saved`` (PROGRESS or FAULT, after the write), ``report_done`` and
-``report_fault`` with the page and access.
+``report_fault`` with the page and access. ``report_fault`` comes from at most one
+port in a cycle, because the page-request table has one write port, and
+``report_page`` and ``report_access`` are valid only in that cycle.
