@@ -7,7 +7,7 @@ include flow/flow.mk
 include tools/sim.mk
 include tb/tb.mk
 
-.PHONY: all model lint bench four-state signoff-ci early check-floorplan ci signoff
+.PHONY: all model lint bench four-state latency signoff-ci early check-floorplan ci signoff self-test
 
 all: place
 
@@ -24,6 +24,16 @@ bench: tb-run
 
 four-state: tb-four-state
 
+# LATENCY BOUNDS
+build/latency/files.f: design.json tests/latency/latency_tb.sv
+	mkdir -p build/latency
+	printf '%s\n' $(shell jq -r '.files[]' design.json) rtl/macros/*.sv tb/cells/*.sv tests/latency/latency_tb.sv > $@
+
+latency: build/latency/files.f
+	$(SIM_FOUR_STATE) -f $< --top latency_tb --seed 1 > build/latency/latency.log 2>&1; \
+	  status=$$?; grep "^LATENCY" build/latency/latency.log; \
+	  [ $$status -eq 0 ] && grep -q "^LATENCY PASS" build/latency/latency.log
+
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/ci
@@ -34,8 +44,20 @@ early: $(FLOW_RESULTS)/3_place.def
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $< --config flow/config.mk
 
+# OWN CHECKS ON BAD INPUTS
+# Each of the project's own checks must fail here: a tightened latency bound, and a
+# placed design with one prefetch macro turned upside down.
+self-test: build/latency/files.f $(FLOW_RESULTS)/3_place.def
+	! $(SIM_FOUR_STATE) -f build/latency/files.f --top latency_tb --seed 1 +write_bound=4 > build/latency/bad.log 2>&1
+	grep -q "^LATENCY FAIL" build/latency/bad.log
+	sed -e '0,/fakeram_256x128 + FIXED ( \([0-9]*\) \([0-9]*\) ) [A-Z]*/s//fakeram_256x128 + FIXED ( \1 \2 ) S/' \
+	  $(FLOW_RESULTS)/3_place.def > build/latency/bad_place.def
+	! python3 scripts/check_floorplan.py build/latency/bad_place.def --config flow/config.mk > build/latency/bad_place.log
+	grep -q "FAIL macro orientations" build/latency/bad_place.log
+	@echo "self-test: both checks failed on bad inputs as they must"
+
 # CONTINUOUS INTEGRATION
-ci: signoff-ci place early check-floorplan
+ci: signoff-ci latency place early check-floorplan self-test
 
 # FULL SIGN-OFF (outside CI)
 signoff:
