@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/urmia_cse.synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+synth = "build/synth/lanes2/urmia_cse.v"
+def = "build/flow/results/asap7/urmia_cse/lanes2/6_final.def"
+gds = "build/flow/results/asap7/urmia_cse/lanes2/6_final.gds"
 
 # MODES
 [[mode]]
@@ -15,6 +15,28 @@ sdc = ["constraints/urmia_cse_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/urmia_cse_shift.sdc"]
+
+# TEST PORTS
+# In operation the scan ports carry nothing, and they are timed to the core clock
+# with half a period outside, as the chains of clk flops are.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+# In shift every clock runs at 10 ns, and the functional ports are held or ignored;
+# they get the scan ports' budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # MACROS
 [[macro]]

@@ -1,0 +1,54 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export DESIGN_NAME = urmia_cse
+export PLATFORM = asap7
+export NUM_LANES ?= 2
+export FLOW_VARIANT ?= lanes$(NUM_LANES)
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/$(FLOW_VARIANT)/urmia_cse.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/urmia_cse_func.sdc
+
+# The flow drops SDC_FILE after synthesis, and the steps after the clock tree
+# read the constraints again under this name.
+export FUNCTIONAL_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# RVT comes first, so taps, ties, fill and hold buffers are RVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MEMORIES = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# The outline is 2:3 (width to height) at 58% of the core for cells and
+# memories together, as synthesis gives them.
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 2.16
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+
+# Cells whose instance name holds this are the first stages of synchronisers
+# and stay plain flops, outside every chain.
+export SCAN_EXCLUDE = *first_stage*
+export SCAN_CHAINS = 16
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

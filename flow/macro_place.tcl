@@ -1,0 +1,121 @@
+# MEMORY PLACEMENT
+# R0 keeps a memory's pins on its west edge and MY turns them east, so pairs
+# face each other across a pin channel and turn their backs to the next pair.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set die_middle [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+
+set channel 14.0
+set buffer_width 16.72
+set buffer_height 84.0
+set file_width 8.36
+set rob_height 33.6
+set pair_width [expr {2 * $file_width + $channel}]
+
+proc place_memory {pattern master x y orientation} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[[$inst getMaster] getName] eq $master && [regexp "(^|\[./\])$pattern\$" $name]} {
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+            $inst setPlacementStatus FIRM
+            return
+        }
+    }
+    utl::error FLW 901 "No $master instance matches $pattern"
+}
+
+# PREFETCH BUFFER
+# The outer two columns pair each bank's halves across a channel. The inner
+# column stacks the fourth bank's halves and leaves its top slot to the spine.
+set row_bottom [expr {$core_bottom + 10.0}]
+set west_outer $core_left
+set west_middle [expr {$west_outer + $buffer_width + $channel}]
+set west_inner [expr {$west_middle + $buffer_width}]
+set east_outer [expr {$core_right - $buffer_width}]
+set east_middle [expr {$east_outer - $channel - $buffer_width}]
+set east_inner [expr {$east_middle - $buffer_width}]
+
+for {set row 0} {$row < 3} {incr row} {
+    set y [expr {$row_bottom + $row * $buffer_height}]
+    set west_bank $row
+    set east_bank [expr {$row + 4}]
+    place_memory "u_pfb.g_bank\\\[$west_bank\\\].u_sram_low.u_macro" fakeram_256x128 $west_outer $y MY
+    place_memory "u_pfb.g_bank\\\[$west_bank\\\].u_sram_high.u_macro" fakeram_256x128 $west_middle $y R0
+    place_memory "u_pfb.g_bank\\\[$east_bank\\\].u_sram_low.u_macro" fakeram_256x128 $east_outer $y R0
+    place_memory "u_pfb.g_bank\\\[$east_bank\\\].u_sram_high.u_macro" fakeram_256x128 $east_middle $y MY
+}
+set y_high [expr {$row_bottom + $buffer_height}]
+place_memory {u_pfb.g_bank\[3\].u_sram_low.u_macro} fakeram_256x128 $west_inner $row_bottom MY
+place_memory {u_pfb.g_bank\[3\].u_sram_high.u_macro} fakeram_256x128 $west_inner $y_high MY
+place_memory {u_pfb.g_bank\[7\].u_sram_low.u_macro} fakeram_256x128 $east_inner $row_bottom R0
+place_memory {u_pfb.g_bank\[7\].u_sram_high.u_macro} fakeram_256x128 $east_inner $y_high R0
+set buffer_top [expr {$row_bottom + 3 * $buffer_height}]
+
+# NORTH BAND
+# The page-request table pairs up at the east edge. The reorder buffer slices
+# pair up two by two around the queue state, centred under the AXI pins where
+# the table leaves room. 14 um stay free above them for the R port register.
+set north_top [expr {$core_top - 14.0}]
+set rob_bottom [expr {$north_top - $rob_height}]
+if {$rob_bottom < $buffer_top} {
+    utl::error FLW 902 "The reorder buffer row would overlap the prefetch buffer by [expr {$buffer_top - $rob_bottom}] um"
+}
+
+set table_left [expr {$core_right - $pair_width}]
+place_memory {u_fault.g_table\[0\].u_sram.u_macro} fakeregfile_64x64 $table_left [expr {$north_top - 28.0}] MY
+place_memory {u_fault.g_table\[1\].u_sram.u_macro} fakeregfile_64x64 [expr {$core_right - $file_width}] [expr {$north_top - 28.0}] R0
+
+set group_width [expr {5 * $pair_width}]
+set group_right [expr {min($die_middle + $group_width / 2, $table_left)}]
+set group_left [expr {$group_right - $group_width}]
+if {$group_left < $core_left} {
+    utl::error FLW 903 "The north band is [expr {$core_left - $group_left}] um too narrow for its memories"
+}
+set pairs {
+    {fakeregfile_128x64 {u_rob.g_slice\[0\].u_sram.u_macro} {u_rob.g_slice\[1\].u_sram.u_macro} 33.6}
+    {fakeregfile_128x64 {u_rob.g_slice\[2\].u_sram.u_macro} {u_rob.g_slice\[3\].u_sram.u_macro} 33.6}
+    {fakeregfile_64x64 {u_fetch.g_qstate\[0\].u_sram.u_macro} {u_fetch.g_qstate\[1\].u_sram.u_macro} 28.0}
+    {fakeregfile_128x64 {u_rob.g_slice\[4\].u_sram.u_macro} {u_rob.g_slice\[5\].u_sram.u_macro} 33.6}
+    {fakeregfile_128x64 {u_rob.g_slice\[6\].u_sram.u_macro} {u_rob.g_slice\[7\].u_sram.u_macro} 33.6}
+}
+set x $group_left
+foreach pair $pairs {
+    lassign $pair master west east height
+    place_memory $west $master $x [expr {$north_top - $height}] MY
+    place_memory $east $master [expr {$x + $file_width + $channel}] [expr {$north_top - $height}] R0
+    set x [expr {$x + $pair_width}]
+}
+
+# COUNTER STORE
+# Two pairs stacked in the top row east of the keep-out, their backs against
+# the middle prefetch column where the inner column leaves its top slot.
+set store_right $east_middle
+set store_left [expr {$store_right - $pair_width}]
+set store_bottom [expr {$row_bottom + 2 * $buffer_height}]
+if {$store_left < $die_middle + 22.0} {
+    utl::error FLW 905 "The counter store would overlap the keep-out by [expr {$die_middle + 22.0 - $store_left}] um"
+}
+for {set pair 0} {$pair < 2} {incr pair} {
+    set y [expr {$store_bottom + $pair * $rob_height}]
+    set west_bank [expr {2 * $pair}]
+    set east_bank [expr {2 * $pair + 1}]
+    place_memory "u_progress.g_bank\\\[$west_bank\\\].u_sram.u_macro" fakeregfile_128x64 $store_left $y MY
+    place_memory "u_progress.g_bank\\\[$east_bank\\\].u_sram.u_macro" fakeregfile_128x64 [expr {$store_right - $file_width}] $y R0
+}
+
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
+        puts "Unplaced memory [$inst getName]"
+        incr unplaced
+    }
+}
+if {$unplaced > 0} {
+    utl::error FLW 904 "$unplaced memories have no place"
+}

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is in
+ps at the slow corner in functional mode, with the scan enable held at 0 and
+wires estimated from the placement. TNS sums every path group. Area is the
+standard cells' placed area, taps and memories apart. Hold, overflow and DRC
+wait for the clock tree and the router.
+
+=======================================  =========  ======  ==========  =======  ========  =======  ==========
+Run                                      Stage      WNS     TNS         Hold     Overflow  DRC      Area (um2)
+=======================================  =========  ======  ==========  =======  ========  =======  ==========
+`place-lanes2`_                          placement  -3,289  -1,403,790  not run  not run   not run  21,627
+`place-lanes2`_, bound to synchronisers  placement  -3,201  -1,532,336  not run  not run   not run  21,679
+`place-lanes3`_                          placement  -3,301  -2,094,085  not run  not run   not run  25,529
+`place-lanes2-ports-cut`_                placement  -411    -148,752    not run  not run   not run  22,528
+=======================================  =========  ======  ==========  =======  ========  =======  ==========
+
+.. _place-lanes2: place-lanes2.rst
+.. _place-lanes3: place-lanes3.rst
+.. _place-lanes2-ports-cut: place-lanes2-ports-cut.rst
