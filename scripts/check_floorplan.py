@@ -327,20 +327,27 @@ def main():
         return None
 
     def next_in_chain(net):
-        hops = 0
-        while hops < 16:
-            sinks = loads.get(net, [])
-            for instance, pin in sinks:
-                if instance == "PIN" and pin.startswith("scan_out"):
-                    return ("PIN", pin)
-                if pin == "SI":
-                    return (instance, pin)
-            buffers = [instance for instance, pin in sinks
-                       if instance != "PIN" and re.match(r"(BUF|INV|HB)", design["components"][instance][0])]
-            if not buffers:
+        # Timing repair may put buffers or inverters anywhere on the scan net, so search
+        # every repeater behind it for the next scan input.
+        frontier = [net]
+        seen = set()
+        for _ in range(16):
+            following = []
+            for current in frontier:
+                if current is None or current in seen:
+                    continue
+                seen.add(current)
+                for instance, pin in loads.get(current, []):
+                    if instance == "PIN" and pin.startswith("scan_out"):
+                        return ("PIN", pin)
+                    if pin == "SI":
+                        return (instance, pin)
+                for instance, pin in loads.get(current, []):
+                    if instance != "PIN" and re.match(r"(BUF|INV|HB|CKINV|CKBUF)", design["components"][instance][0]):
+                        following.append(net_of.get((instance, "Y")))
+            if not following:
                 return None
-            net = net_of.get((buffers[0], "Y"))
-            hops += 1
+            frontier = following
         return None
 
     scan_flops = {name for name, (master, *_) in design["components"].items() if master.startswith("SDF")}
