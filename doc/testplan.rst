@@ -58,6 +58,39 @@ changes it). The engine only carries flags through, so these bits change
 nothing but the model's timing. A fault is made by unmapping the page of one
 element of a command, and a failed response by marking that page as failing.
 
+Timing of the bench
+~~~~~~~~~~~~~~~~~~~
+
+No part of the bench reads a port or drives an input at a rising edge, so
+that no result depends on the order in which a simulator runs the processes
+of one time step. Every port of the engine is sampled at the falling edge of
+its clock, and the models, monitors and port rules read only those copies.
+Each cycle runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time after the rising edge
+     - What acts
+   * - 1/8 of the ``clk`` period
+     - The runs: their waits end and they give directions to the models
+   * - 1/4 of the ``clk`` period
+     - Monitors and reference model on the sampled ports, then the memory,
+       dispatcher and translation models, which drive their outputs at once
+   * - 1/2 of the ``clk`` period
+     - Sampling of every core port and of the bench's reset view
+   * - 1/4 of the ``pclk`` period
+     - The APB master reads ``apb_pready`` as sampled and drives the next phase
+   * - 1/2 of the ``pclk`` period
+     - Sampling of ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
+
+A run therefore sees a transfer one cycle after the edge that took it, and a
+direction it gives to a model shows at the ports from the next edge on. The
+edges of ``rst_n`` and ``presetn`` are placed at 0.35, 0.6 and 0.85 of the
+``clk`` period, or at odd fractions of a nanosecond after a ``pclk`` edge, so
+they never meet one of the times above. ``pclk`` starts 3.137 ns after
+``clk``, and the two clocks never share an edge at the sign-off period.
+
 Checks in every run
 -------------------
 
@@ -125,8 +158,11 @@ two clocks never share an edge.
    * - ``+test=lockstep``
      - 12 queues from index 0 with equal rings and equal doorbells, so that
        all queues stand at the same ring index and meet in the same
-       prefetch bank, under the same conditions as the workload
-     - Prints ``lockstep_descriptors_per_cycle``
+       prefetch bank, under the same conditions as the workload. Then 8
+       queues from index 0 in the same way at a first-beat latency of 20
+       cycles, once with DONE 18 cycles after acceptance and once with 6.
+     - Prints ``lockstep_descriptors_per_cycle`` and the two 8-queue
+       figures, over half the window for the 8-queue cases
      - R1
    * - ``+test=single_queue``
      - Queue 5 alone with a ring of 1,024, first-beat latency 120 cycles,
@@ -135,19 +171,22 @@ two clocks never share an edge.
        specification's 0.21
      - Performance, R3
    * - ``+test=faults``
-     - Nine scenarios in turn. A fault among the first commands after reset,
-       with the older command unreported. One page. One command over three
-       unmapped pages (two source, one destination). Eight queues faulting
-       together, with responses out of order. Eight queues whose first
-       command fails its page response, then disable, enable and 16 new
-       descriptors each. A fault with two commands in flight after ten. A
+     - Eleven scenarios in turn. A fault among the first commands after
+       reset, with the older command unreported. One page. One command over
+       three unmapped pages (two source, one destination). Eight queues
+       faulting together, with responses out of order. Eight queues whose
+       first command fails its page response, then disable, enable and 16 new
+       descriptors each. A fault with three commands in flight after nine. A
        FAULT while the port register holds a command of the queue with
-       ``cmd_ready`` low. A queue disabled while its page request is out. An
-       R error while a page request is out.
+       ``cmd_ready`` low. A queue disabled while its page request is out. An R
+       error while a page request is out. A FAULT stepped across the cycle of
+       a slot allocation. A second FAULT during a reissue.
      - Fault counts per scenario, resume addresses of every reissue, error
        codes 3 and 1, idle status, 16 DONEs and 64 free slots after the
-       failed responses, the stalled command held until taken
-     - Faults and restart, R6, R7, R8
+       failed responses, the stalled command held until taken and then
+       dropped by its old epoch, 64 free slots after every allocation trial,
+       a FAULT taken before the whole set was reissued
+     - Faults and restart, R6, R7, R8, protocol-model counterexamples
    * - ``+test=half_beat``
      - Ring of 64 with 33 posted. Command 1 is slow and faults only after the
        beat of indices 32 and 33 has landed, then 31 more are posted
@@ -162,16 +201,18 @@ two clocks never share an edge.
        with ``rst_n`` falling 3 and 12 ns before ``presetn`` rises.
      - Every completed doorbell carried out once (completion indices), a
        queue enabled just before a core reset reads disabled after it, no
-       command offered in the first cycle after the 8-cycle reset with
+       command offered in the first 30 cycles after the 8-cycle reset with
        ``cmd_ready`` held low, a report, a page response and an APB write
        attempted in the first cycle after a reset, ``axi_rready`` back within
        8 ``pclk`` cycles of the later release, clean registers after each
        core reset
      - Clocks and resets, R9, R11
    * - ``+test=reenable``
-     - Four queues disabled with slow reads (300 to 400 cycles) outstanding,
-       an enable refused while they are busy, then new rings. A queue whose
-       read fails, re-enabled with a new ring.
+     - Four queues with slow reads (300 to 400 cycles). Queue 32 is disabled
+       once eight of its commands are done and its next reads are out, and
+       its enable is then refused. The others are disabled after it, and all
+       four get new rings. A queue whose read fails, re-enabled with a new
+       ring.
      - Every new command matches the new ring, completion indices, 64 free
        slots
      - Enable and disable, R10
@@ -203,6 +244,60 @@ two clocks never share an edge.
      - The common checks, then idle status of every queue and 64 free slots
      - All of the above under stress
 
+Protocol-model counterexamples
+------------------------------
+
+Each counterexample of the protocol models (see the protocol models note,
+section Counterexamples) is replayed at the ports in the ``faults`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Scenario
+     - How the bench makes it and what it checks
+   * - Select misses the slot allocated in the cycle of the FAULT
+     - FAULT in the cycle of a slot allocation
+     - Commands 0 to 7 of queue 4 are in flight and descriptor 8 waits for
+       the slot that the DONE of command 0 frees. The FAULT of command 1 is
+       taken 1, 2, 3 and more cycles after that DONE, each time with a failed
+       response, and ``FREE_SLOTS`` read while the page request is out (56 or
+       57) tells whether descriptor 8 had its slot by then. The first gap at
+       which it had is the cycle of the allocation. Successful responses are
+       then tried at that gap and one cycle to each side. Every trial must
+       end with 64 free slots, a failed one with error 3 and ``C`` = 1, a
+       successful one with all 10 commands done in ring order.
+   * - Squash clears a port register that offers its command
+     - FAULT while the port register is stalled
+     - ``cmd_ready`` of lane 0 is held low for 300 cycles after the first
+       command of queue 26, and the FAULT of that command is taken while the
+       next one waits. The port rule holds ``cmd_valid`` and ``cmd_data``, the
+       waiting command reaches the dispatcher with the old epoch and is
+       dropped, and the reissue follows with the new epoch.
+   * - Failed response leaves the epoch or the mask's slots
+     - Failed responses on eight queues
+     - The first command of each of queues 16 to 23 fails its page response.
+       After disable and enable, 16 new descriptors must complete with the
+       toggled epoch and ``FREE_SLOTS`` must return to 64.
+   * - Reissue reads the counter store whatever the saved flag
+     - Three commands in flight after more than eight, and a fault among the
+       first commands after reset
+     - Queue 24 runs nine commands with PROGRESS, then command 11 faults
+       while 9 (with a PROGRESS of its own) and 10 (without, its counter
+       entry written by command 2) are in flight. They resume from the saved
+       count, from 0 and from the FAULT's count.
+   * - Restart set taken from the faulting command on
+     - Fault among the first commands after reset
+     - The younger of two commands faults, and the older, unreported, must be
+       reissued first from 0.
+   * - FAULT while the queue is still reissuing (the messages model only)
+     - Second FAULT during a reissue
+     - Command 0 of queue 36 faults on a second page as soon as its reissued
+       copy is accepted, while lane 0 is stalled for 40 cycles and shared with
+       three busy queues. The run fails unless that FAULT is taken before
+       every command of the set has been reissued at the port, and all 8
+       commands must then complete once, in ring order.
+
 Figures
 -------
 
@@ -229,7 +324,13 @@ Figures
      - The measured window, for the power check's activity window
    * - ``lockstep_descriptors_per_cycle``
      - lockstep
-     - As ``descriptors_per_cycle``, with the queues in lockstep
+     - As ``descriptors_per_cycle``, with 12 queues in lockstep
+   * - ``lockstep_8_queues_descriptors_per_cycle``
+     - lockstep
+     - The same for 8 queues at a first-beat latency of 20 cycles
+   * - ``lockstep_8_queues_turnaround_6_descriptors_per_cycle``
+     - lockstep
+     - The same with DONE 6 cycles after acceptance
    * - ``single_queue_descriptors_per_cycle``
      - single_queue
      - As ``descriptors_per_cycle``, for one queue
@@ -241,16 +342,108 @@ The bench does not fail a run on a figure. The throughput goal is judged by
 sign-off, and the other figures are compared with the specification in the
 run records, so that a throughput shortfall never hides a functional result.
 
+Status on the current RTL
+-------------------------
+
+Every run passes in the four-state simulator and fails in the two-state one,
+with the same stimulus at the ports in both (compared edge by edge on the APB
+port around the first doorbell). Times are wall clock for one run with one
+thread, the four-state ones including compilation. The twelve two-state runs
+took 23 s together, but they stop early. The four-state runs simulate 183,000
+``clk`` cycles in all, and at the two-state speed seen here (about 10,000
+cycles a second) that would take about 20 s, inside the 40 s that sign-off
+allows. That estimate is not yet checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Four-state
+     - Two-state
+     - First failure in the two-state simulator
+   * - ``workload``
+     - pass, 5.5 s
+     - fail, 5.0 s
+     - 59.1 us, queue 0 not finished after 40,000 cycles, no AR at all
+   * - ``lockstep``
+     - pass, 4.8 s
+     - fail, 3.9 s
+     - 45.8 us, queue 0 not finished after 40,000 cycles, no AR at all
+   * - ``single_queue``
+     - pass, 2.8 s
+     - fail, 3.1 s
+     - 42.7 us, queue 5 not finished after 40,000 cycles, no AR at all
+   * - ``faults``
+     - pass, 3.4 s
+     - fail, 0.3 s
+     - 3.31 us, queue 1 not finished after 3,000 cycles, no AR at all
+   * - ``half_beat``
+     - pass, 1.3 s
+     - fail, 0.2 s
+     - 3.31 us, no read of queue 6 within 3,000 cycles
+   * - ``resets``
+     - pass, 2.8 s
+     - fail, 0.5 s
+     - 6.26 us, no command on port 0 within 3,000 cycles
+   * - ``reenable``
+     - pass, 2.0 s
+     - fail, 0.3 s
+     - 4.06 us, no command of queue 32 within 3,000 cycles
+   * - ``rings``
+     - pass, 3.1 s
+     - fail, 1.1 s
+     - 22.1 us, ring of queue 40 never had room for more
+   * - ``errors``
+     - pass, 1.6 s
+     - fail, 0.1 s
+     - 0.81 us, a doorbell into an empty FIFO took 5 ``pclk`` cycles, not 2
+   * - ``random`` 1 to 3
+     - pass, 3.6 to 4.1 s
+     - fail, 2.3 to 3.2 s
+     - 42.2 to 42.3 us, queues not finished after 30,000 cycles, no AR at all
+
+All two-state failures have one cause, seen at the ports in ``errors`` (with
+the simulator's stop at the first error lifted). A doorbell write completes
+after 5 ``pclk`` cycles like a handshake access, ``QUEUE_INDEX`` stays 0 where
+7 were posted, and a doorbell past the ring size leaves the queue without
+error 4. These break three rules of the interface specification: a doorbell
+completes in its first access cycle (APB port), raises ``P`` by its count and
+overflows with code 4 (Doorbells). With ``P`` never raised the engine never
+reads, and every other run stops at its first wait for a command. The
+two-state runs fail the same way from zeros and from random initial values,
+and the four-state simulator passes ``errors`` when it too starts from two
+states, so the difference lies in how the two simulators evaluate the RTL and
+not in its initial state or in the bench.
+
+The four-state figures are 1.999 descriptors per cycle in ``workload`` with
+2.0 ``pclk`` cycles per doorbell, 1.992 for twelve queues in lockstep, 0.194
+for the single queue, and 1.733 and 1.996 for eight queues in lockstep with a
+turnaround of 18 and 6 cycles. Eight queues with a turnaround of 18 reach the
+same 1.73 in a trial run with their doorbells posted in turn instead of in
+lockstep, so that shortfall comes from the commands in flight per queue and
+not from bank conflicts. It means that each of a queue's eight places in
+flight is held about 37 cycles from pick to reuse, against the
+specification's estimate of 30 cycles from pick to DONE. The allocation
+trials place the allocation for descriptor 8 six cycles after the DONE that
+frees its place.
+
 Readings and limits
 -------------------
 
 Where the specification leaves a point open, the bench takes the reading
 below.
 
-* The lockstep run uses twelve queues, the smallest set inside the
-  specification's condition of six busy queues per lane. With eight, the
-  specification's own estimate (0.21 per queue) allows only about 1.7
-  descriptors per cycle, so the figure could not show a bank-conflict loss.
+* The specification asks for six busy queues per lane, a figure derived for
+  a first-beat latency of 120 cycles. We take the derivation itself as the
+  condition. A queue's 32 prefetch slots then allow 32 / (latency + 5 + 9 +
+  turnaround) descriptors per cycle, and its 8 commands in flight allow
+  8 / 30 with the specification's estimate of 30 cycles from pick to DONE.
+  Twelve queues at the plan's latencies are inside it, and so are eight
+  queues at a latency of 20 cycles, with 0.62 and 0.27 per queue. Eight
+  queues need 0.25 per queue, so the second limit leaves them a margin of
+  only 7%, and a pick to DONE time above 32 cycles brings them below two a
+  cycle. The case with a turnaround of 6 cycles removes that limit, so that
+  its figure shows what the lanes alone lose to bank conflicts.
 * A core reset alone is seen by the APB side within 8 ``pclk`` cycles of the
   release of ``rst_n``. An access that starts later and is refused as if the
   core were in reset fails the run.
@@ -262,6 +455,14 @@ below.
 * Writes to read-only registers are not driven.
 * PASID and ring base read back as unknown until written, so reads of them
   are judged only once written.
+* The cycle of a slot allocation is not seen at the ports. The allocation
+  trials find it from ``FREE_SLOTS``, which counts the slots allocated up to
+  the cycle of the FAULT because none may be allocated to the queue after it.
+* A reissue in progress is not seen at the ports either. A FAULT counts as
+  taken during the reissue when some command of the set has not yet been
+  taken with the new epoch, which covers a FAULT that meets reissued
+  commands inside the lane as well as one that comes before the pick stage
+  has finished.
 
 These are not exercised: ring indices wrapping at 2\ :sup:`17`, an R error
 for a queue already disabled, and the scan ports, which stay at 0.
