@@ -151,9 +151,11 @@ two clocks never share an edge.
        first-beat latency of 92 to 104 cycles. The dispatcher takes a command
        every cycle and reports DONE 18 cycles later, a quarter of the
        commands with a PROGRESS report first.
-     - Prints the figures below over a window of 6,000 cycles after 1,500
+     - Prints the figures below over a window of 6,000 cycles after 12,000
        cycles of warm-up, then drains and checks free slots, idle queues and
-       two completion indices
+       two completion indices. The warm-up covers the hand-over from the
+       prefilled rings to the doorbell stream, in which a queue can wait for its
+       next doorbell and a lane loses a cycle
      - Performance, R2, R3, activity for power
    * - ``+test=lockstep``
      - 12 queues from index 0 with equal rings and equal doorbells, so that
