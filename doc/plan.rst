@@ -224,8 +224,10 @@ Power and IR drop
 -----------------
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps for the
-quadrant's power, with via stacks from M6 to M8 and no M7 straps, so M7 stays free for
-buses. We take the quadrant's bumps as 16 um pads, 50 um apart for each rail, and feed
+quadrant's power, and no M7 straps, so M7 stays free for buses. M6 and M8 both run
+east to west in this kit, so a stack from M6 to M8 would lay an M7 bar along every
+strap. The stacks to M8 therefore start on the M5 straps, where they cross an M8
+strap of the same net, and pass M6 and M7 as small pads. We take the quadrant's bumps as 16 um pads, 50 um apart for each rail, and feed
 each rail at points on the M9 straps under each pad. The block is flat, so the whole
 3% is its own, and we plan for 2.5% to keep a margin. At the typical corner's 0.7 V
 that is 17.5 mV.
@@ -234,7 +236,36 @@ Sizing parameter
 ----------------
 
 ``NUM_LANES`` is planned at 2 and accepted from 1 to 3. Each lane holds two 32 x 32
-multipliers and two 64-bit adders, which are most of its cells. We choose it from
-trial placements at 2 and 3 with the SRAM hold buffers counted (about five for each
-macro input), and keep 2 unless it places below about 73,000 cells. The run records
-give the counts.
+multipliers and two 64-bit adders, an 8-entry lane queue and its pipeline, about
+22,000 cells in all. We chose it from trial placements at 2 and 3 with the SRAM hold
+buffers counted (about five for each of the 4,504 macro inputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Synthesised cells
+     - Placed cells
+     - With hold buffers
+   * - 1
+     - 106,132
+     - not placed
+     -
+   * - 2
+     - 127,060
+     - 151,707
+     - about 174,200
+   * - 3
+     - 147,816
+     - 178,499
+     - about 201,000
+
+Every count lies far above the 80,000 that the requirements estimate, and even one
+lane is above it. The 80,000 assumed about 13,000 um\ :sup:`2` of cells, and the
+synthesised RTL holds 18,200 um\ :sup:`2`. Most of the difference is in registers:
+27,000 flops, each with an inverter behind it because the scan flops of the kit have
+an inverted output only, and every enabled register with a hold multiplexer because
+the kit has no flop with an enable. One lane cannot meet the throughput target (one
+command per lane per cycle caps it at 1.0 descriptors per cycle), so we keep the
+planned two lanes, and three lanes only add cells. The run records place-lanes2 and
+place-lanes3 give the figures.
