@@ -57,7 +57,7 @@ self-test: build/latency/files.f $(FLOW_RESULTS)/3_place.def
 	@echo "self-test: both checks failed on bad inputs as they must"
 
 # CONTINUOUS INTEGRATION
-ci: signoff-ci latency place early check-floorplan self-test
+ci: signoff-ci latency place equiv early check-floorplan self-test
 
 # FULL SIGN-OFF (outside CI)
 signoff:

@@ -139,6 +139,23 @@ that the kit's spacing rules allow there. The memories' M4 supply pins meet
 the M5 straps over them. The rails and the M5 straps stop at the keep-out's
 routing blockage, 2 um short of the monitor.
 
+Clock tree
+----------
+
+``clk`` enters on the west edge in the north band. A trunk of ``BUFx12f``
+buffers about 60 um apart takes it east along the band, down past the west
+side of the keep-out and on to the mean position of its sinks, where the tree
+starts. At two lanes that is four buffers over 169 um, from y = 267.2 at the
+pin down x = 90.7 to (112.4, 210.6). The trunk is legalized and then held in
+place, because the tree builder otherwise pulls free clock buffers to its
+root. The memories' clock pins are sinks of the register tree, so there is no
+separate memory tree. ``pclk`` gets a small tree of its own from its pin.
+
+Clock wires are estimated on M4 and M5, the layers the tree is routed on.
+After the tree the functional constraints are read again with the tree marked
+as built, so that the port budgets count from the mean clock arrival, and
+hold is repaired over both corners in place of the stock repair of the step.
+
 Scan chains
 -----------
 

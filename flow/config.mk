@@ -49,6 +49,14 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
+# CLOCK TREE
+# The trunk goes in before the tree and hold is repaired after it, on the
+# constraints read again, so the stock repair of this step is skipped.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_hold.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

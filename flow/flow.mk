@@ -11,6 +11,8 @@ SYNTH_NETLIST = $(SYNTH_BUILD)/urmia_cse.v
 FLOW_BUILD = $(PROJECT_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/urmia_cse/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/urmia_cse/$(FLOW_VARIANT)
+EQUIV_BUILD = $(PROJECT_ROOT)/build/equiv/$(FLOW_VARIANT)
+STAMPS = $(PROJECT_ROOT)/build/flow/stamps/$(FLOW_VARIANT)
 FUNCTIONAL_SDC = $(PROJECT_ROOT)/constraints/urmia_cse_func.sdc
 DESIGN_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(PROJECT_ROOT)/design.json 2>/dev/null))
 
@@ -27,44 +29,100 @@ STOCK_FLOW = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makef
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts equiv FORCE
+
+# CONTENT STAMPS
+# Each stage depends on a stamp that lists the hashes of its files and the
+# values of the variables it reads. The stamp is rewritten only when that list
+# changes, so a fresh checkout or a touched file with the same content redoes
+# nothing, while a new value on the command line redoes every stage that reads
+# it. The stages after a stamp follow the dates of the files they write.
+define write_stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' $(2); cd $(PROJECT_ROOT) && sha256sum $(patsubst $(PROJECT_ROOT)/%,%,$(1)); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Synthesis gives the same netlist at any thread count, so threads are left out.
+SYNTH_INPUTS = $(PROJECT_ROOT)/design.json $(DESIGN_FILES) $(SYNTH_SCRIPT) $(FUNCTIONAL_SDC)
+SYNTH_VALUES = 'NUM_LANES=$(NUM_LANES)' 'synthesis=$(SYNTH_VERSION)' 'kit=$(FLOW_HOME)'
+LAYOUT_VALUES = 'NUM_LANES=$(NUM_LANES)' 'FLOW_THREADS=$(FLOW_THREADS)' 'FLOW_DONT_USE=$(FLOW_DONT_USE)' \
+	'layout=$(PNR_VERSION)' 'kit=$(FLOW_HOME)'
+
+$(STAMPS)/synth.stamp: FORCE
+	@test -n "$(DESIGN_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_VALUES))
+
+$(STAMPS)/layout.stamp: FORCE
+	$(call write_stamp,$(FLOW_MAKE_DIR)/config.mk,$(LAYOUT_VALUES))
+
+$(STAMPS)/floorplan.stamp: FORCE
+	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,floorplan.tcl keepout.tcl scan_swap.tcl))
+
+$(STAMPS)/macro.stamp: FORCE
+	$(call write_stamp,$(FLOW_MAKE_DIR)/macro_place.tcl)
+
+$(STAMPS)/tapcell.stamp: FORCE
+	$(call write_stamp,$(FLOW_MAKE_DIR)/tapcell.tcl)
+
+$(STAMPS)/pdn.stamp: FORCE
+	$(call write_stamp,$(FLOW_MAKE_DIR)/pdn.tcl)
+
+$(STAMPS)/scan.stamp: FORCE
+	$(call write_stamp,$(FLOW_MAKE_DIR)/scan_stitch.tcl)
+
+$(STAMPS)/pins.stamp: FORCE
+	$(call write_stamp,$(FLOW_MAKE_DIR)/pins.tcl)
+
+$(STAMPS)/report.stamp: FORCE
+	$(call write_stamp,$(FLOW_MAKE_DIR)/report_place.tcl $(FUNCTIONAL_SDC))
+
+$(STAMPS)/image.stamp: FORCE
+	$(call write_stamp,$(PROJECT_ROOT)/scripts/layout_image.tcl)
+
+$(STAMPS)/cts.stamp: FORCE
+	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,cts_trunk.tcl cts_hold.tcl) $(FUNCTIONAL_SDC))
+
+$(STAMPS)/netlist.stamp: FORCE
+	$(call write_stamp,$(FLOW_MAKE_DIR)/write_netlist.tcl)
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(DESIGN_FILES) $(wildcard $(PROJECT_ROOT)/design.json) $(SYNTH_SCRIPT) $(FUNCTIONAL_SDC)
-	@test -n "$(DESIGN_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
-	rm -rf $(SYNTH_BUILD)
-	mkdir -p $(SYNTH_BUILD)
-	SYNTH_DIR=$(SYNTH_BUILD) NUM_LANES=$(NUM_LANES) SYNTH_THREADS=$(FLOW_THREADS) \
+# A run that fails leaves the last netlist and its stages in place.
+$(SYNTH_NETLIST): $(STAMPS)/synth.stamp
+	rm -rf $(SYNTH_BUILD).new
+	mkdir -p $(SYNTH_BUILD).new
+	SYNTH_DIR=$(SYNTH_BUILD).new NUM_LANES=$(NUM_LANES) SYNTH_THREADS=$(FLOW_THREADS) \
 	SYNTH_SDC=$(FUNCTIONAL_SDC) SYNTH_RTL="$(DESIGN_FILES)" \
-	$(SYNTH_COMMAND) > $(SYNTH_BUILD)/synth.log 2>&1 || { tail -20 $(SYNTH_BUILD)/synth.log; exit 1; }
+	$(SYNTH_COMMAND) > $(SYNTH_BUILD).new/synth.log 2>&1 || { tail -20 $(SYNTH_BUILD).new/synth.log; exit 1; }
+	rm -rf $(SYNTH_BUILD)
+	mv $(SYNTH_BUILD).new $(SYNTH_BUILD)
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
 	cp $< $@
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNCTIONAL_SDC)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(STAMPS)/synth.stamp
 	mkdir -p $(FLOW_RESULTS)
-	cp $< $@
+	cp $(FUNCTIONAL_SDC) $@
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(STAMPS)/layout.stamp
 	$(STOCK_FLOW) do-1_synth
 
 # FLOORPLAN
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_MAKE_DIR)/config.mk \
-		$(FLOW_MAKE_DIR)/floorplan.tcl $(FLOW_MAKE_DIR)/keepout.tcl $(FLOW_MAKE_DIR)/scan_swap.tcl
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan.stamp
 	$(STOCK_FLOW) do-2_1_floorplan
 
-$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_MAKE_DIR)/macro_place.tcl
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(STAMPS)/macro.stamp
 	$(STOCK_FLOW) do-2_2_floorplan_macro
 
-$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_MAKE_DIR)/tapcell.tcl
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(STAMPS)/tapcell.stamp
 	$(STOCK_FLOW) do-2_3_floorplan_tapcell
 
-$(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_MAKE_DIR)/pdn.tcl
+$(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/pdn.stamp
 	$(STOCK_FLOW) do-2_4_floorplan_pdn
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
@@ -73,10 +131,10 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
 # PLACEMENT
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(FLOW_REPORTS)/3_place.png
 
-$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_MAKE_DIR)/scan_stitch.tcl
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/scan.stamp
 	$(STOCK_FLOW) do-3_1_place_gp_skip_io
 
-$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_MAKE_DIR)/pins.tcl
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(STAMPS)/pins.stamp
 	$(STOCK_FLOW) do-3_2_place_iop
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb
@@ -92,15 +150,40 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_5_place_dp.odb
 	$(STOCK_FLOW) do-3_place do-3_place.sdc
 
 # The open viewer can't read the router's database, so the placement also goes out as DEF.
-$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb $(FLOW_MAKE_DIR)/report_place.tcl
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/report.stamp
 	mkdir -p $(FLOW_REPORTS)
 	PLACED_DB=$< PLACED_DEF=$@ FUNCTIONAL_SDC=$(FUNCTIONAL_SDC) \
 	$(PNR_COMMAND) $(FLOW_MAKE_DIR)/report_place.tcl > $(FLOW_REPORTS)/3_place_summary.log 2>&1 \
-		|| { tail -20 $(FLOW_REPORTS)/3_place_summary.log; exit 1; }
+		|| { tail -20 $(FLOW_REPORTS)/3_place_summary.log; rm -f $@; exit 1; }
 	grep -E '^(worst slack|tns|placed cells|flops|flavours|cell area|memory inputs)' $(FLOW_REPORTS)/3_place_summary.log
 
-$(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.def $(PROJECT_ROOT)/scripts/layout_image.tcl
+$(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.def $(STAMPS)/image.stamp
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
 	openroad -exit -no_init $(PROJECT_ROOT)/scripts/layout_image.tcl > $(FLOW_REPORTS)/3_place_image.log 2>&1 \
-		|| { tail -20 $(FLOW_REPORTS)/3_place_image.log; exit 1; }
+		|| { tail -20 $(FLOW_REPORTS)/3_place_image.log; rm -f $@; exit 1; }
 	test -s $@
+
+# CLOCK TREE
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.stamp
+	$(STOCK_FLOW) do-4_1_cts
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
+	$(STOCK_FLOW) do-4_cts
+
+# EQUIVALENCE
+# The last netlist of the flow is proved against the RTL. The scan chains exist
+# only in the layout, so their outputs leave the netlist and the reference,
+# and the check holds the scan enable at 0.
+$(FLOW_RESULTS)/3_place_equiv.v: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/netlist.stamp
+	PLACED_DB=$< NETLIST=$@ NETLIST_DROPPED_PORTS='scan_out*' \
+	$(PNR_COMMAND) $(FLOW_MAKE_DIR)/write_netlist.tcl > $(FLOW_REPORTS)/3_place_netlist.log 2>&1 \
+		|| { tail -20 $(FLOW_REPORTS)/3_place_netlist.log; rm -f $@; exit 1; }
+
+equiv: $(FLOW_RESULTS)/3_place_equiv.v $(SYNTH_NETLIST)
+	EQUIV_DIR=$(EQUIV_BUILD) EQUIV_TOP=urmia_cse EQUIV_PARAMETERS=NUM_LANES=$(NUM_LANES) \
+	EQUIV_NETLIST=$< EQUIV_STAGES=$(SYNTH_BUILD)/stages \
+	EQUIV_RTL="$(DESIGN_FILES)" EQUIV_MACROS="$(wildcard $(PROJECT_ROOT)/rtl/macros/*.sv)" \
+	EQUIV_DROPPED_PORTS=scan_out EQUIV_HELD='scan_en: 0' EQUIV_CLOCKS='clk pclk' \
+	EQUIV_THREADS=$(FLOW_THREADS) $(EQUIV_COMMAND)

@@ -7,15 +7,19 @@ wires estimated from the placement. TNS sums every path group. Area is the
 standard cells' placed area, taps and memories apart. Hold, overflow and DRC
 wait for the clock tree and the router.
 
-=======================================  =========  ======  ==========  =======  ========  =======  ==========
-Run                                      Stage      WNS     TNS         Hold     Overflow  DRC      Area (um2)
-=======================================  =========  ======  ==========  =======  ========  =======  ==========
-`place-lanes2`_                          placement  -3,289  -1,403,790  not run  not run   not run  21,627
-`place-lanes2`_, bound to synchronisers  placement  -3,201  -1,532,336  not run  not run   not run  21,679
-`place-lanes3`_                          placement  -3,301  -2,094,085  not run  not run   not run  25,529
-`place-lanes2-ports-cut`_                placement  -411    -148,752    not run  not run   not run  22,528
-=======================================  =========  ======  ==========  =======  ========  =======  ==========
+=======================================  ==========  ======  ==========  =======  ========  =======  ==========
+Run                                      Stage       WNS     TNS         Hold     Overflow  DRC      Area (um2)
+=======================================  ==========  ======  ==========  =======  ========  =======  ==========
+`place-lanes2`_                          placement   -3,289  -1,403,790  not run  not run   not run  21,627
+`place-lanes2`_, bound to synchronisers  placement   -3,201  -1,532,336  not run  not run   not run  21,679
+`place-lanes3`_                          placement   -3,301  -2,094,085  not run  not run   not run  25,529
+`place-lanes2-ports-cut`_                placement   -411    -148,752    not run  not run   not run  22,528
+`ci-lanes2`_                             placement   -384    -124,091    not run  not run   not run  22,458
+`cts-lanes2`_                            clock tree  -403    -177,393    +0.7     not run   not run  23,332
+=======================================  ==========  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
 .. _place-lanes3: place-lanes3.rst
 .. _place-lanes2-ports-cut: place-lanes2-ports-cut.rst
+.. _ci-lanes2: ci-lanes2.rst
+.. _cts-lanes2: cts-lanes2.rst

@@ -9,10 +9,8 @@ changes proposed there and are not committed::
     set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
     set_false_path -from [get_clocks clk] -to [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-Synthesis then found the clock within reach by its estimate::
-
-    Note: [FLOW-040] 132242 cells, 27187 of them registers, area 44965.1; the
-    clock of 900 ps is missed by 34 ps
+Synthesis then estimated that the core clock was missed by only 34 ps
+(``tools/logs/place-lanes2-ports-cut.txt``).
 
 ==========================  ==============  ======================
 Figure                      place-lanes2    with the paths cut

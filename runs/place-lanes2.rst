@@ -23,20 +23,12 @@ WNS, all groups                        -3,289 ps
 WNS, clk                               -1,185 ps
 =====================================  ================================
 
-Synthesis reported that the clock was out of reach and that it had aimed at
-what it could reach instead::
-
-    Note: [FLOW-040] 127060 cells, 27187 of them registers, area 44450.8; the
-    clock of 900 ps is missed by 338 ps, at clk, pclk by 3249 ps
-    Note: [FLOW-042] the clock is out of reach, so gatesyn aims at what is in
-    reach ... and other paths may miss by as much as the worst
-
-The worst path ran from ``presetn`` to ``apb_pslverr``::
-
-    presetn (in) -> OA222x2 -> AND3x2 -> INVx2 -> OR3x1 -> INVx1 -> AO21x2 -> apb_pslverr (out)
-    900.0   max_delay
-    -4000.0 output external delay
-    -3288.9 slack (VIOLATED)
+Synthesis reported that the core clock was out of reach by 338 ps by its own
+estimate, and the APB clock by 3,249 ps. In that case it aims at the period it
+can reach, so other paths may miss by as much as the worst. The worst path
+after placement ran from ``presetn`` through six gates to ``apb_pslverr``, at
+-3,289 ps against the 0.9 ns reset bound less the 4 ns output budget. The
+synthesis notes and the path are kept in ``tools/logs/place-lanes2.txt``.
 
 Diagnosis
 ---------
@@ -55,8 +47,8 @@ output budget can never fit:
   core-clock register ``u_regs.u_handshake.reply_held`` through a gate or
   two, so these are clk-to-pclk crossings that end at ports.
 
-Because synthesis aims at the worst path and lets the others miss by as much
-(FLOW-042), these paths also cost the core clock. The worst clk path, from
+Because synthesis aims at the worst path and lets the others miss by as much,
+these paths also cost the core clock. The worst clk path, from
 ``u_progress.report_tag`` to the write data of the page-request table, has 56
 stages and crosses the die from the progress unit to the north-east corner.
 
@@ -70,10 +62,9 @@ Fix
 
 We first bound the resets only up to the D pins of the synchronisers' first
 stages, so that their other paths were timed from an input delay of 0. The
-rerun lost the reset path, and the worst path became the second structure::
-
-    u_regs.u_handshake.reply_held[32]/QN -> INVx2 -> AO21x2 -> apb_pslverr (out)
-    -3201.3 slack (VIOLATED)
+rerun lost the reset path, and the worst path became the second structure,
+from ``u_regs.u_handshake.reply_held[32]`` through two gates to
+``apb_pslverr``, at -3,201 ps.
 
 =======================  ============  ==========================
 Figure                   Bound to all  Bound to the synchronisers

@@ -1,0 +1,113 @@
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival, which exists only once
+# the tree is built, so the constraints are read again with the tree marked as
+# built. Before that they count from the ideal edge, and every input misses
+# hold by the whole latency of the tree.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_sdc $::env(FUNCTIONAL_SDC)
+set_propagated_clock [all_clocks]
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 3 -format end -digits 1
+report_checks -path_delay min -digits 1
+
+# HOLD REPAIR
+# Hold is repaired over both corners, and the fast one sets the padding.
+set block [ord::get_db_block]
+set old_cells {}
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] 1
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+# HOLD CELLS BY THEIR LOADS
+# Each new cell is counted once, by the first kind of pin that its chain of new
+# cells reaches: a memory input, a scan input, another register or cell input,
+# or an output port.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $old_cells [$inst getName]]} {
+        dict set new_cells [$inst getName] 1
+    }
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc chain_end_kind {inst new_cells} {
+    set kinds {}
+    set pending [list [output_net $inst]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            lappend kinds 3
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[dict exists $new_cells [$load getName]]} {
+                lappend pending [output_net $load]
+            } elseif {[[$load getMaster] isBlock]} {
+                lappend kinds 0
+            } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend kinds 1
+            } else {
+                lappend kinds 2
+            }
+        }
+    }
+    return [lindex [lsort -integer $kinds] 0]
+}
+
+array set by_end {0 0 1 0 2 0 3 0 {} 0}
+foreach name [dict keys $new_cells] {
+    set inst [$block findInst $name]
+    incr by_end([chain_end_kind $inst $new_cells])
+}
+puts [format "hold cells %d: %d before memory inputs, %d before scan inputs, %d before other inputs, %d before output ports" \
+    [dict size $new_cells] $by_end(0) $by_end(1) $by_end(2) $by_end(3)]
+
+# Memory inputs with a hold cell right in front
+set memory_pins 0
+set padded_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match *clk [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        incr memory_pins
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [dict exists $new_cells [[$driver getInst] getName]]} {
+                incr padded_pins
+            }
+        }
+    }
+}
+puts [format "memory inputs padded: %d of %d" $padded_pins $memory_pins]
