@@ -3,6 +3,7 @@
   "files": [
     "rtl/cse_pkg.sv",
     "rtl/cse_sync.sv",
+    "rtl/cse_reset_bypass.sv",
     "rtl/cse_reset_sync.sv",
     "rtl/cse_clock_gate.sv",
     "rtl/cse_sram_pfb.sv",
