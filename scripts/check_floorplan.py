@@ -138,7 +138,10 @@ def read_def(path):
 
 
 def overlaps(box, other):
-    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+    # Boxes that only touch do not overlap; the margin absorbs rounding of micron sums.
+    margin = 0.001
+    return (box[0] < other[2] - margin and other[0] < box[2] - margin
+            and box[1] < other[3] - margin and other[1] < box[3] - margin)
 
 
 def covers(box, inner):
