@@ -22,8 +22,9 @@ test plan) or the flow run that covers it.
        one read in four, 1.6 to 1.9 descriptors per cycle.
      - high
      - 8-entry lane queue, entries reserved at grant
-     - ``workload`` (all queues, and 8 queues from index 0 in lockstep), figure
-       ``descriptors_per_cycle``
+     - ``workload`` (64 queues, 2.000) and ``lockstep`` (12 queues in step,
+       1.990, still short of 2.0; 8 queues in step, 1.757 at an 18-cycle
+       turnaround and 1.993 at 6, limited by 8 commands in flight a queue)
    * - R2
      - Doorbells through the APB handshake take 4 ``pclk``, so rings of 64 cap the
        block at about 1.44 descriptors per cycle.
@@ -34,47 +35,47 @@ test plan) or the flow run that covers it.
      - Throughput holds only under unstated latency and turnaround conditions.
      - medium
      - Conditions stated in the interface note, section Performance
-     - ``workload`` inside the conditions, ``single`` against the single-queue
-       figure
+     - ``workload`` inside the conditions (2.000), ``single_queue`` (0.193
+       against about 0.21)
    * - R4
      - A ring size that is not a power of two collides in the index modulo 32.
      - high
      - Sizes are written as log2 from 3 to 16, so other sizes cannot be expressed,
        and out-of-range values are refused with PSLVERR
-     - ``ring`` (log2 2 and 17 refused, 256-entry ring with wrap-around)
+     - ``rings`` (log2 2 and 17 refused, 256-entry ring with wrap-around)
    * - R5
      - Bursts cut only at the ring end can cross a 4 KB boundary.
      - high
      - Bursts also cut at every 4 KB boundary
-     - Bench assertion on every AR, ``ring``
+     - Bench assertion on every AR, ``rings``
    * - R6
      - A failed page response left the queue's slots allocated and its epoch
        unchanged, so the queue can never issue again and eight failures empty the
        slot pool.
      - high
      - On a failed response toggle the epoch and free the set's slots
-     - ``fault`` (failed response, disable, enable, 16 descriptors; eight queues)
+     - ``faults`` (failed response, disable, enable, 16 descriptors; eight queues)
    * - R7
      - Reports counted from the start of the reissued command were stored as
        progress from the descriptor's start, so a second fault repeats elements.
      - high
      - Reports carry the remaining count; progress at reissue is count less
        remaining
-     - ``fault`` (one command over three unmapped pages)
+     - ``faults`` (one command over three unmapped pages)
    * - R8
      - A counter entry shared by every eighth command is never cleared, so a
        reissue without a report of its own takes an older count, and after reset it
        reads X.
      - high
      - Saved flag per slot, cleared at allocation; progress 0 when clear
-     - ``fault`` (two commands in flight after more than 8 of the queue); four-state
+     - ``faults`` (two commands in flight after more than 8 of the queue); four-state
        simulation with a fault among the first 8 commands
    * - R9
      - A reset of one domain alone changes a handshake toggle without a request, so
        accesses repeat or act on reset data.
      - high
      - Crossing state clears only in a joint reset; what was sent is delivered once
-     - ``reset`` (``rst_n`` pulses of 2, 8 and 40 cycles, ``presetn`` stepped
+     - ``resets`` (``rst_n`` pulses of 2, 8 and 40 cycles, ``presetn`` stepped
        across a ``pclk`` period)
    * - R10
      - Disable and enable with reads or commands outstanding lets old DONEs and
@@ -82,13 +83,13 @@ test plan) or the flow run that covers it.
      - high
      - Idle only with no read and no slot outstanding; enable refused until idle;
        the drain drops beats of an inactive queue
-     - ``disable``
+     - ``reenable``
    * - R11
      - A clock gate whose enable leaves out reset keeps a stalled lane's valid bits,
        and offers a pre-reset command after reset.
      - medium
      - Clock gate enables include the reset
-     - ``reset`` (core reset with ``cmd_ready`` low and a command waiting)
+     - ``resets`` (core reset with ``cmd_ready`` low and a command waiting)
    * - R12
      - The page request was routed on M4 and M6 only, both horizontal, from the
        spine to pins 70 um higher.
@@ -122,20 +123,20 @@ test plan) or the flow run that covers it.
      - high
      - A valid bit for each half of a reorder entry, set only for requested
        descriptors, used as the bank write enables
-     - ``halfbeat``
+     - ``half_beat``
    * - S2
      - A queue disabled or put in error during a page fault never reissues, so it
        never goes idle and keeps its slots; eight such queues stop the engine.
      - high
      - Disable and error stop only fetch and new allocation; slots already held
        are reissued and run to DONE
-     - ``fault`` (disable and R error during a pending fault)
+     - ``faults`` (disable and R error during a pending fault)
    * - S3
      - The restart squash withdraws ``cmd_valid`` while the dispatcher stalls it.
      - high
      - A port register that offers a command is not squashed; the dispatcher drops
        it by its old epoch
-     - ``fault`` (FAULT with ``cmd_ready`` low); valid/ready assertions on every
+     - ``faults`` (FAULT with ``cmd_ready`` low); valid/ready assertions on every
        port
    * - S4
      - Overlapping resets clear only one side of the APB crossing, which replays
@@ -143,29 +144,36 @@ test plan) or the flow run that covers it.
      - high
      - The joint reset is decided in one place and latched, and both domains stay
        in reset until each side acknowledges
-     - ``reset`` (``rst_n`` falling shortly before ``presetn`` rises)
+     - ``resets`` (``rst_n`` falling shortly before ``presetn`` rises)
    * - S5
      - An asynchronous reset assertion near a ``pclk`` edge splits the enable of
        held crossing data, so a wrong register is written.
      - high
      - Both edges of each reset are synchronised before they act
-     - Reset synchroniser structure in the crossing check; ``reset``
+     - Reset synchroniser structure in the crossing check; ``resets``
    * - S6
      - Eight busy queues hold 256 prefetch slots for about 157 cycles each, which
        gives 1.63 descriptors per cycle, and a single queue reaches 0.2, not 0.57.
      - medium
      - At least six busy queues per lane stated; single-queue figure corrected
-     - ``workload`` at 120 and 18 cycles with six queues per lane; ``single``
+     - ``workload`` at up to 117 cycles of memory latency and 18 of
+       turnaround; ``single_queue``
    * - O1
      - After a failed page response the queue's freeze ends, and if its error
        reached the lane a cycle later, the lane could allocate a new slot for a
        queue in error.
      - medium
      - The error makes the queue inactive in the same cycle as the freeze ends
-     - ``fault`` (failed response)
+     - ``faults`` (failed response)
    * - O2
      - A prefetch read of a frozen queue that is in flight when the queue is
        rewound returns stale data into the reissue.
      - medium
      - Lane entries carry the queue's epoch and are dropped when it differs
-     - ``fault`` with a fast translation agent
+     - ``faults`` with a fast translation agent
+
+Every testbench run named above passes on the RTL. The trial placements of R13
+are in the runs table, with the hold cells counted after a first clock tree. The
+checks of R12 (routed bus lengths and slack per segment) and R15 (IR drop) need a
+routed database and have not been run, and the lower-spine area report of R14 has
+not been written yet. The lockstep figures of R1 fall short of 2.0 and stay open.
