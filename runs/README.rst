@@ -16,6 +16,9 @@ Run                                      Stage       WNS     TNS         Hold   
 `place-lanes2-ports-cut`_                placement   -411    -148,752    not run  not run   not run  22,528
 `ci-lanes2`_                             placement   -384    -124,091    not run  not run   not run  22,458
 `cts-lanes2`_                            clock tree  -403    -177,393    +0.7     not run   not run  23,332
+`timing-lanes2-rtl`_                     placement   -144    -6,389      not run  not run   not run  19,864
+`timing-lanes2-aim`_, synthesis at 90%   placement   -50     -474        not run  not run   not run  20,006
+`timing-lanes2`_                         placement   -11.5   -25.5       not run  not run   not run  20,027
 =======================================  ==========  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
@@ -23,3 +26,6 @@ Run                                      Stage       WNS     TNS         Hold   
 .. _place-lanes2-ports-cut: place-lanes2-ports-cut.rst
 .. _ci-lanes2: ci-lanes2.rst
 .. _cts-lanes2: cts-lanes2.rst
+.. _timing-lanes2-rtl: timing-lanes2-rtl.rst
+.. _timing-lanes2-aim: timing-lanes2-aim.rst
+.. _timing-lanes2: timing-lanes2.rst
