@@ -369,8 +369,8 @@ must then hold the report.
 * FAULT means that the dispatcher has stopped every command of the queue at its last
   reported boundary and will drop every later command of the queue that carries the
   old epoch. The engine saves the count as PROGRESS does and freezes the queue.
-* A report that names a free slot, or comes on the wrong port, is dropped and sets
-  ``PROTOCOL_ERROR[0]``. A report of kind 0 is dropped and sets ``PROTOCOL_ERROR[2]``.
+* A report that names a slot that is free when the report is taken, or comes on the
+  wrong port, is dropped and sets ``PROTOCOL_ERROR[0]``. A report of kind 0 is dropped and sets ``PROTOCOL_ERROR[2]``.
 
 The dispatcher must keep these rules: a queue's commands complete in ring order, no
 report for a queue follows its FAULT until the queue's new epoch has been issued, and
@@ -456,7 +456,7 @@ Performance
 
 Without contention, an R beat is written into the prefetch buffer at most 6 cycles
 after it is taken, and a command is offered at most 9 cycles after its descriptor is
-read from the prefetch buffer.
+read from the prefetch buffer (5 and 7 as built).
 
 At L = 2 the engine issues two commands per cycle, one on each port, under these
 conditions:

@@ -75,8 +75,9 @@ Prefetch buffer reads
 A lane asks for slot ``pfb_read_index`` (the ring index modulo 32) of
 ``pfb_read_queue`` and, with ``pfb_read_two``, the next slot too. The two lie in
 different banks. The buffer grants in the same cycle, or refuses because a drain
-write or another lane holds one of the banks. ``pfb_write_next`` tells the lanes which
-banks the drain writes in the next cycle, so that a lane's pick avoids them. Without
+write or another lane holds one of the banks. ``pfb_write_soon`` (from the reorder buffer, two cycles ahead, a
+superset of the banks written) tells the lanes which banks the drain will write, so
+that a lane's pick avoids them. Without
 it about three reads in eight would be refused. ``pfb_read_valid`` comes straight
 from a register, so a read granted in the first cycle of a freeze is dropped inside
 the lane. ``pfb_read_data_valid`` marks the data two cycles after the grant, with the
@@ -137,3 +138,27 @@ The progress unit checks each report against ``slot_valid``, ``slot_queue`` and
 ``report_fault`` with the page and access. ``report_fault`` comes from at most one
 port in a cycle, because the page-request table has one write port, and
 ``report_page`` and ``report_access`` are valid only in that cycle.
+
+Timing stages
+-------------
+
+Paths that crossed the die or ran too deep at placement were cut by registers that
+add a cycle inside a unit but change nothing at the ports beyond the latencies that
+the interface note gives.
+
+* The restart select compares every slot with the picked queue in one cycle and
+  registers, for each value of ring index bits 3:0, whether the queue holds it,
+  with the upper index bits of both sides. The oldest index is decoded from these
+  registers in the next cycle, on its way into the page-request table.
+* Slots, lanes and the lane queue keep the ring index modulo 32, because a queue's
+  slots lie within 8 of its completion index.
+* Fetch selects the picked queue's state into registers in a stage of its own
+  before it sizes the burst.
+* A FAULT's page passes a station near the page-request table and is written a
+  cycle after the event.
+* The lane's pick registers a cycle ahead whether a queue may read one or two more,
+  and sees activity and the freeze a cycle late for reads only; decode drops a read
+  that this lets through. A rewind and a queue start enter the lane through
+  registers, and a slot taken at decode is booked two cycles later.
+* ``FREE_SLOTS`` is added up over two cycles, and the register block takes one more
+  cycle to look up a queue's state.

@@ -136,9 +136,10 @@ Latency without contention, counted in ``clk`` edges.
      - 5
      - 6
    * - Prefetch-buffer read to ``cmd_valid``
-     - SRAM read, bank read register, lane queue, decode, multiply 1, multiply 2,
-       add, command register, port register
-     - 8
+     - SRAM read, bank read register, lane queue, decode, multiply, multiply and
+       add, port register (the command register holds a command only while the
+       port stalls)
+     - 7
      - 9
 
 The stations on the two long paths are where the latency bounds allow them. The
