@@ -36,7 +36,7 @@ latency: build/latency/files.f
 
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/ci
 
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $< --out build/signoff/early
