@@ -17,7 +17,7 @@ measured figure, with the run that made it.
 | Throughput at two lanes | at least 2.0 descriptors per cycle | 2.000 | bench `+test=workload`, commit c4e107c |
 | R beat to bank write | at most 6 cycles | 5 cycles | `make latency`, commit c4e107c |
 | Prefetch read to `cmd_valid` | at most 9 cycles | 7 cycles | `make latency`, commit c4e107c |
-| Restart select | one cycle, register to register | one cycle by construction | `rtl/cse_restart_select.sv` |
+| Restart select | one cycle, register to register | the compare of all 64 slots ends in registers in one cycle; the index is decoded from them in the next (see below) | `rtl/cse_restart_select.sv`, commit c4e107c |
 | Core clock, SS, func, placed | WNS at least -45 ps after placement | -11.5 ps (TNS -25.5 ps) | runs `timing-lanes2`, commit c4e107c |
 | Cells | about 80,000 | 115,616 synthesised, 135,094 placed | runs `timing-lanes2`, commit c4e107c |
 | SLVT share | at most 35% | 12.7% after placement | runs `timing-lanes2`, commit c4e107c |
@@ -44,10 +44,16 @@ Closed, with the runs named above:
 
 Open, each listed in `signoff/pending` or below with its figure:
 
-- Mutants: MUTANTS_FIGURE.
+- Mutants: sign-off's check catches 18 of 30 over all modules (bar 85%) and 13 of
+  20 in control logic (bar 70%) on commit c4e107c; the survivors wait for directed
+  tests.
 - The lockstep run of review finding R1 reaches 1.990 descriptors per cycle with
   twelve queues in step, short of 2.0; eight queues in step reach 1.757 at the
   plan's turnaround, limited by eight commands in flight a queue.
+- The restart select's result registers hold the presence of each ring position
+  rather than the index itself, which is decoded in the following cycle on its way
+  into the page-request table. Whether that meets the one-cycle target as written
+  is open for review.
 - The cell count is far above the 80,000 estimate and above the roughly 110,000
   synthesised cells that sign-off fits on this machine (`doc/plan.rst`, section
   Sizing parameter).
