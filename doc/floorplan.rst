@@ -153,8 +153,17 @@ separate memory tree. ``pclk`` gets a small tree of its own from its pin.
 
 Clock wires are estimated on M4 and M5, the layers the tree is routed on.
 After the tree the functional constraints are read again with the tree marked
-as built, so that the port budgets count from the mean clock arrival, and
-hold is repaired over both corners in place of the stock repair of the step.
+as built, so that the port budgets count from the mean clock arrival. Setup
+is then repaired on the tree's own latencies, and hold over both corners, in
+place of the stock repair of the step.
+
+Each clock gate drives a few hundred registers across the spine, so the tree
+builder sets its clock pin about 200 ps ahead of the registers that launch
+its enable, and the enable loses that much of the period. Copies of the gates
+placed by their registers would put the clock pins deeper, but their enables
+then fan out across the spine and lose more than the copies gain, so the
+gates are left as the RTL has them. The clock step reports the gates' enable
+and test enable checks apart from the register ends.
 
 Scan chains
 -----------

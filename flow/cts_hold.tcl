@@ -15,6 +15,12 @@ report_tns -min -digits 1
 report_checks -path_delay min -group_path_count 3 -format end -digits 1
 report_checks -path_delay min -digits 1
 
+# SETUP REPAIR
+# Setup is repaired on the tree's own latencies before hold is padded, so the
+# hold cells do not land on paths that sizing would still change.
+repair_timing -setup
+report_worst_slack -max -digits 1
+
 # HOLD REPAIR
 # Hold is repaired over both corners, and the fast one sets the padding.
 set block [ord::get_db_block]
@@ -111,3 +117,5 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "memory inputs padded: %d of %d" $padded_pins $memory_pins]
+
+source [file join [file dirname [info script]] gate_slack.tcl]

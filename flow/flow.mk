@@ -29,7 +29,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makef
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts equiv FORCE
+.PHONY: synth floorplan place cts grt equiv FORCE
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that lists the hashes of its files and the
@@ -81,7 +81,10 @@ $(STAMPS)/image.stamp: FORCE
 	$(call write_stamp,$(PROJECT_ROOT)/scripts/layout_image.tcl)
 
 $(STAMPS)/cts.stamp: FORCE
-	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,cts_trunk.tcl cts_hold.tcl) $(FUNCTIONAL_SDC))
+	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,cts_trunk.tcl cts_hold.tcl gate_slack.tcl) $(FUNCTIONAL_SDC))
+
+$(STAMPS)/grt.stamp: FORCE
+	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,grt_layers.tcl grt_report.tcl gate_slack.tcl) $(FUNCTIONAL_SDC))
 
 $(STAMPS)/netlist.stamp: FORCE
 	$(call write_stamp,$(FLOW_MAKE_DIR)/write_netlist.tcl)
@@ -171,6 +174,27 @@ $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.stamp
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
 	$(STOCK_FLOW) do-4_cts
+
+# GLOBAL ROUTE
+# The route is judged as the tree left it, so the step's own repair is
+# skipped, and a route with overflow still ends with its reports. The target
+# fails on any overflow, which must be gone before detailed routing starts.
+GLOBAL_ROUTE_SETTINGS = \
+	PRE_GLOBAL_ROUTE_TCL=$(FLOW_MAKE_DIR)/grt_layers.tcl \
+	POST_GLOBAL_ROUTE_TCL=$(FLOW_MAKE_DIR)/grt_report.tcl \
+	SKIP_INCREMENTAL_REPAIR=1 \
+	GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -allow_congestion -verbose'
+
+grt: $(FLOW_REPORTS)/5_1_grt_congestion.png
+	grep -q '^overflow total 0$$' $(FLOW_REPORTS)/5_1_grt_overflow.txt
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.stamp
+	$(STOCK_FLOW) $(GLOBAL_ROUTE_SETTINGS) do-5_1_grt
+
+$(FLOW_REPORTS)/5_1_grt_congestion.png: $(FLOW_RESULTS)/5_1_grt.odb $(PROJECT_ROOT)/scripts/congestion_map.py
+	python3 $(PROJECT_ROOT)/scripts/congestion_map.py $(FLOW_REPORTS)/5_1_grt_gcells.csv $@ \
+		> $(FLOW_REPORTS)/5_1_grt_overflow.txt || { rm -f $@; exit 1; }
+	cat $(FLOW_REPORTS)/5_1_grt_overflow.txt
 
 # EQUIVALENCE
 # The last netlist of the flow is proved against the RTL. The scan chains exist

@@ -3,29 +3,34 @@ Runs
 
 Each run that decided something has a record beside this table. Slack is in
 ps at the slow corner in functional mode, with the scan enable held at 0 and
-wires estimated from the placement. TNS sums every path group. Area is the
-standard cells' placed area, taps and memories apart. Hold, overflow and DRC
-wait for the clock tree and the router.
+wires estimated from the placement, or from the global routes once they
+exist. TNS sums every path group. Area is the standard cells' placed area,
+taps and memories apart. Hold, overflow and DRC wait for the clock tree and
+the router.
 
-=======================================  ==========  ======  ==========  =======  ========  =======  ==========
-Run                                      Stage       WNS     TNS         Hold     Overflow  DRC      Area (um2)
-=======================================  ==========  ======  ==========  =======  ========  =======  ==========
-`place-lanes2`_                          placement   -3,289  -1,403,790  not run  not run   not run  21,627
-`place-lanes2`_, bound to synchronisers  placement   -3,201  -1,532,336  not run  not run   not run  21,679
-`place-lanes3`_                          placement   -3,301  -2,094,085  not run  not run   not run  25,529
-`place-lanes2-ports-cut`_                placement   -411    -148,752    not run  not run   not run  22,528
-`ci-lanes2`_                             placement   -384    -124,091    not run  not run   not run  22,458
-`cts-lanes2`_                            clock tree  -403    -177,393    +0.7     not run   not run  23,332
-`timing-lanes2-rtl`_                     placement   -144    -6,389      not run  not run   not run  19,864
-`timing-lanes2-aim`_, synthesis at 90%   placement   -50     -474        not run  not run   not run  20,006
-`timing-lanes2`_                         placement   -11.5   -25.5       not run  not run   not run  20,027
-=======================================  ==========  ======  ==========  =======  ========  =======  ==========
+=======================================  ============  ======  ==========  =======  ========  =======  ==========
+Run                                      Stage         WNS     TNS         Hold     Overflow  DRC      Area (um2)
+=======================================  ============  ======  ==========  =======  ========  =======  ==========
+`place-lanes2`_                          placement     -3,289  -1,403,790  not run  not run   not run  21,627
+`place-lanes2`_, bound to synchronisers  placement     -3,201  -1,532,336  not run  not run   not run  21,679
+`place-lanes3`_                          placement     -3,301  -2,094,085  not run  not run   not run  25,529
+`place-lanes2-ports-cut`_                placement     -411    -148,752    not run  not run   not run  22,528
+`ci-lanes2`_                             placement     -384    -124,091    not run  not run   not run  22,458
+`cts-lanes2`_                            clock tree    -403    -177,393    +0.7     not run   not run  23,332
+`cts-lanes2-gates`_                      clock tree    -170    -44,356     +0.2     not run   not run  22,733
+`grt-lanes2`_                            global route  -178    -58,699     -13.3    2,211     not run  22,733
+`timing-lanes2-rtl`_                     placement     -144    -6,389      not run  not run   not run  19,864
+`timing-lanes2-aim`_, synthesis at 90%   placement     -50     -474        not run  not run   not run  20,006
+`timing-lanes2`_                         placement     -11.5   -25.5       not run  not run   not run  20,027
+=======================================  ============  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
 .. _place-lanes3: place-lanes3.rst
 .. _place-lanes2-ports-cut: place-lanes2-ports-cut.rst
 .. _ci-lanes2: ci-lanes2.rst
 .. _cts-lanes2: cts-lanes2.rst
+.. _cts-lanes2-gates: cts-lanes2-gates.rst
+.. _grt-lanes2: grt-lanes2.rst
 .. _timing-lanes2-rtl: timing-lanes2-rtl.rst
 .. _timing-lanes2-aim: timing-lanes2-aim.rst
 .. _timing-lanes2: timing-lanes2.rst
