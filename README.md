@@ -22,7 +22,7 @@ measured figure, with the run that made it.
 | Cells | about 80,000 | 115,616 synthesised, 135,094 placed | runs `timing-lanes2`, commit c4e107c |
 | SLVT share | at most 35% | 12.7% after placement | runs `timing-lanes2`, commit c4e107c |
 | Outline | 2:3 at 58% starting utilisation | core 223.6 x 335.3 um, die 228.0 x 339.8 um, 62.8% after placement | runs `timing-lanes2`, commit c4e107c |
-| Clock tree, routing, GDS | built and signed off | clock tree tried once (run `cts-lanes2`), no routing yet | |
+| Clock tree, routing, GDS | built and signed off | clock tree with hold repair: setup -170 ps, hold +0.2 ps (run `cts-lanes2-gates`); global route: 2,211 tracks of overflow, setup -178 ps (run `grt-lanes2`); not detail-routed | commit 40e37c3 RTL |
 | Static IR drop | at most 3% | not run yet | |
 | Sign-off | SIGNOFF PASS | not run yet | |
 
@@ -57,8 +57,13 @@ Open, each listed in `signoff/pending` or below with its figure:
 - The cell count is far above the 80,000 estimate and above the roughly 110,000
   synthesised cells that sign-off fits on this machine (`doc/plan.rst`, section
   Sizing parameter).
-- Clock tree, routing, GDS, power, IR drop, DRC, LVS and the whole sign-off run
-  have not been done. Coverage is not yet measured.
+- After the clock tree the clock gates' enables miss by up to 146 ps, because the
+  gates' clock pins sit about 200 ps ahead of their registers. The first global
+  route overflows by 2,211 tracks, mostly on M6 over the prefetch columns, since the
+  drain and bank read stations were placed in the spine and not in the pin channels
+  (`doc/bus_plan.rst`). Detailed routing, GDS, power, IR drop, DRC, LVS and the
+  whole sign-off run have not been done, and coverage is not yet measured. These
+  clock-tree and route runs used the placement of the RTL before the timing fixes.
 
 ## Building and testing
 
