@@ -6,6 +6,7 @@ SIM_VERILATOR ?= verilator --binary --timing -Wno-fatal
 include flow/flow.mk
 include tools/sim.mk
 include tb/tb.mk
+include tests/scan/scan.mk
 
 .PHONY: all model lint bench four-state latency signoff-ci early check-floorplan ci signoff self-test
 
@@ -45,8 +46,9 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $< --config flow/config.mk
 
 # OWN CHECKS ON BAD INPUTS
-# Each of the project's own checks must fail here: a tightened latency bound, and a
-# placed design with one prefetch macro turned upside down.
+# Each of the project's own checks must fail here: a tightened latency bound, a
+# placed design with one prefetch macro turned upside down, and scan chains that
+# are cut, crossed or out of order.
 self-test: build/latency/files.f $(FLOW_RESULTS)/3_place.def
 	! $(SIM_FOUR_STATE) -f build/latency/files.f --top latency_tb --seed 1 +write_bound=4 > build/latency/bad.log 2>&1
 	grep -q "^LATENCY FAIL" build/latency/bad.log
@@ -54,7 +56,8 @@ self-test: build/latency/files.f $(FLOW_RESULTS)/3_place.def
 	  $(FLOW_RESULTS)/3_place.def > build/latency/bad_place.def
 	! python3 scripts/check_floorplan.py build/latency/bad_place.def --config flow/config.mk > build/latency/bad_place.log
 	grep -q "FAIL macro orientations" build/latency/bad_place.log
-	@echo "self-test: both checks failed on bad inputs as they must"
+	$(MAKE) --no-print-directory scan-flush-self-test
+	@echo "self-test: every check failed on its bad inputs as it must"
 
 # CONTINUOUS INTEGRATION
 ci: signoff-ci latency place equiv early check-floorplan self-test
