@@ -7,6 +7,7 @@ include flow/flow.mk
 include tools/sim.mk
 include tb/tb.mk
 include tests/scan/scan.mk
+include scripts/targets/targets.mk
 
 .PHONY: all model lint bench four-state latency signoff-ci early check-floorplan ci signoff self-test
 
@@ -57,6 +58,7 @@ self-test: build/latency/files.f $(FLOW_RESULTS)/3_place.def
 	! python3 scripts/check_floorplan.py build/latency/bad_place.def --config flow/config.mk > build/latency/bad_place.log
 	grep -q "FAIL macro orientations" build/latency/bad_place.log
 	$(MAKE) --no-print-directory scan-flush-self-test
+	$(MAKE) --no-print-directory targets-self-test
 	@echo "self-test: every check failed on its bad inputs as it must"
 
 # CONTINUOUS INTEGRATION
