@@ -49,6 +49,11 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
+# The bank read registers and the bank-row stations stand in the pin channels
+# during the main placement.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stations.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stations_release.tcl
+
 # CLOCK TREE
 # The trunk goes in before the tree and hold is repaired after it, on the
 # constraints read again, so the stock repair of this step is skipped.
@@ -60,3 +65,8 @@ export HOLD_SLACK_MARGIN = 0
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINAL
+# The memories' regfiles have no layout of their own, so the merge leaves them empty.
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl

@@ -1,3 +1,96 @@
+# MEMORY CLOCK PINS
+# Each memory gets a buffer of its own at its clock pins, driven from the net
+# that feeds the leaf buffer of the ungated register tree nearest to it, so
+# the memory sits at the depth of the registers. A memory clock pin takes
+# 25 fF, two of them more than a whole leaf of registers, so hanging them on
+# a leaf net itself slowed its edge past 300 ps.
+set block [ord::get_db_block]
+
+proc ungated_net {net} {
+    global leaf_kind
+    set name [$net getName]
+    if {[info exists leaf_kind($name)]} {
+        return $leaf_kind($name)
+    }
+    set kind 0
+    if {[string match clk_trunk_* $name]} {
+        set kind 1
+    } else {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[regexp {^(BUF|HB)} $master]} {
+                    set kind [ungated_net [[[$iterm getInst] findITerm A] getNet]]
+                }
+            }
+        }
+    }
+    set leaf_kind($name) $kind
+    return $kind
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    set net [$clock getNet]
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]] && [ungated_net $net]} {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $x $y $driver]
+    }
+}
+if {[llength $leaves] == 0} {
+    error "memory clock: no register on a buffered leaf of the ungated tree"
+}
+
+set memory_pins {}
+foreach iterm $::memory_clock_pins {
+    dict lappend memory_pins [[$iterm getInst] getName] $iterm
+}
+set count 0
+dict for {memory pins} $memory_pins {
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+        lassign $leaf x y driver
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    set buffer [odb::dbInst_create $block [$best getMaster] memory_clock_buffer_$count]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block memory_clock_$count]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $clock_net
+    foreach iterm $pins {
+        $iterm connect $clock_net
+    }
+    incr count
+}
+global_connect
+puts [format "Memory clock buffers: %d, for %d clock pins" $count [llength $::memory_clock_pins]]
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built, so the constraints are read again with the tree marked as
@@ -17,9 +110,13 @@ report_checks -path_delay min -digits 1
 
 # SETUP REPAIR
 # Setup is repaired on the tree's own latencies before hold is padded, so the
-# hold cells do not land on paths that sizing would still change.
+# hold cells do not land on paths that sizing would still change. scan_en is
+# held at 0 here, as sign-off holds it in the functional mode. Left free, its
+# 25,000 scan selects took the whole repair and left the real paths as they were.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 report_worst_slack -max -digits 1
+unset_case_analysis [get_ports scan_en]
 
 # HOLD REPAIR
 # Hold is repaired over both corners, and the fast one sets the padding.

@@ -3,6 +3,30 @@
 # rather than on the platform's average of all layers.
 set_wire_rc -clock -layers {M4 M5}
 
+# MEMORY CLOCK PINS
+# The tree builder would give the memories a macro tree of their own, balanced
+# apart from the registers and far earlier than them, which costs hold buffers
+# on every memory input. Their clock pins are taken off the clock here and hung
+# on the register tree's leaves after it is built.
+set ::memory_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pins 0
+    foreach iterm [$inst getITerms] {
+        if {[regexp {clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend ::memory_clock_pins $iterm
+            $iterm disconnect
+            incr clock_pins
+        }
+    }
+    if {$clock_pins == 0} {
+        error "memory clock: [$inst getName] has no connected clock pin"
+    }
+}
+puts "Memory clock pins taken off the clock: [llength $::memory_clock_pins]"
+
 # CLOCK TRUNK
 # clk enters on the west edge in the north band. A chain of buffers takes it
 # east along the band and down the spine to the middle of its sinks, where the

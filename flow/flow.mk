@@ -11,13 +11,15 @@ SYNTH_NETLIST = $(SYNTH_BUILD)/urmia_cse.v
 FLOW_BUILD = $(PROJECT_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/urmia_cse/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/urmia_cse/$(FLOW_VARIANT)
-EQUIV_BUILD = $(PROJECT_ROOT)/build/equiv/$(FLOW_VARIANT)
+EQUIV_BUILD = $(PROJECT_ROOT)/build/equiv/$(FLOW_VARIANT)/$(EQUIV_STAGE)
 STAMPS = $(PROJECT_ROOT)/build/flow/stamps/$(FLOW_VARIANT)
 FUNCTIONAL_SDC = $(PROJECT_ROOT)/constraints/urmia_cse_func.sdc
 DESIGN_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(PROJECT_ROOT)/design.json 2>/dev/null))
 
 # The platform sets its own list, so the flow gets this one on its command line.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Unlike the platform's, it lets repair resize the clock gates, whose enable
+# checks are among the tightest after the tree.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 STOCK_FLOW = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_MAKE_DIR)/config.mk \
@@ -29,7 +31,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makef
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt equiv FORCE
+.PHONY: synth floorplan place cts grt route final clock-report equiv FORCE
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that lists the hashes of its files and the
@@ -69,10 +71,13 @@ $(STAMPS)/pdn.stamp: FORCE
 	$(call write_stamp,$(FLOW_MAKE_DIR)/pdn.tcl)
 
 $(STAMPS)/scan.stamp: FORCE
-	$(call write_stamp,$(FLOW_MAKE_DIR)/scan_stitch.tcl)
+	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,scan_stitch.tcl stations.tcl))
 
 $(STAMPS)/pins.stamp: FORCE
 	$(call write_stamp,$(FLOW_MAKE_DIR)/pins.tcl)
+
+$(STAMPS)/stations.stamp: FORCE
+	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,stations.tcl stations_release.tcl))
 
 $(STAMPS)/report.stamp: FORCE
 	$(call write_stamp,$(FLOW_MAKE_DIR)/report_place.tcl $(FUNCTIONAL_SDC))
@@ -84,7 +89,13 @@ $(STAMPS)/cts.stamp: FORCE
 	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,cts_trunk.tcl cts_hold.tcl gate_slack.tcl) $(FUNCTIONAL_SDC))
 
 $(STAMPS)/grt.stamp: FORCE
-	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,grt_layers.tcl grt_report.tcl gate_slack.tcl) $(FUNCTIONAL_SDC))
+	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,grt_layers.tcl grt_report.tcl gate_slack.tcl) $(FUNCTIONAL_SDC),"$(GLOBAL_ROUTE_SETTINGS)")
+
+$(STAMPS)/route.stamp: FORCE
+	$(call write_stamp,$(FLOW_MAKE_DIR)/route_eco.tcl)
+
+$(STAMPS)/final.stamp: FORCE
+	$(call write_stamp,$(FLOW_MAKE_DIR)/final_layers.tcl)
 
 $(STAMPS)/netlist.stamp: FORCE
 	$(call write_stamp,$(FLOW_MAKE_DIR)/write_netlist.tcl)
@@ -140,7 +151,7 @@ $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAM
 $(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(STAMPS)/pins.stamp
 	$(STOCK_FLOW) do-3_2_place_iop
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb $(STAMPS)/stations.stamp
 	$(STOCK_FLOW) do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -176,17 +187,20 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
 	$(STOCK_FLOW) do-4_cts
 
 # GLOBAL ROUTE
-# The route is judged as the tree left it, so the step's own repair is
-# skipped, and a route with overflow still ends with its reports. The target
-# fails on any overflow, which must be gone before detailed routing starts.
+# The step repairs setup and hold on the global routes. A route with overflow
+# still ends with its reports, and the target fails on any overflow, which must
+# be gone before detailed routing starts. The router may take 100 rounds, since
+# at 30 it was still clearing a few tracks a round.
 GLOBAL_ROUTE_SETTINGS = \
 	PRE_GLOBAL_ROUTE_TCL=$(FLOW_MAKE_DIR)/grt_layers.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW_MAKE_DIR)/grt_report.tcl \
-	SKIP_INCREMENTAL_REPAIR=1 \
-	GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -allow_congestion -verbose'
+	GLOBAL_ROUTE_ARGS='-congestion_iterations 100 -allow_congestion -verbose'
 
-grt: $(FLOW_REPORTS)/5_1_grt_congestion.png
+grt: $(FLOW_REPORTS)/5_1_grt_clean
+
+$(FLOW_REPORTS)/5_1_grt_clean: $(FLOW_REPORTS)/5_1_grt_congestion.png
 	grep -q '^overflow total 0$$' $(FLOW_REPORTS)/5_1_grt_overflow.txt
+	touch $@
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.stamp
 	$(STOCK_FLOW) $(GLOBAL_ROUTE_SETTINGS) do-5_1_grt
@@ -196,16 +210,61 @@ $(FLOW_REPORTS)/5_1_grt_congestion.png: $(FLOW_RESULTS)/5_1_grt.odb $(PROJECT_RO
 		> $(FLOW_REPORTS)/5_1_grt_overflow.txt || { rm -f $@; exit 1; }
 	cat $(FLOW_REPORTS)/5_1_grt_overflow.txt
 
+# DETAILED ROUTE
+route: $(FLOW_RESULTS)/5_route.odb
+
+# Detailed routing starts from the global route even with overflow left, which
+# the grt target reports and fails on. The route's own checks then decide.
+# Nets left with markers are routed again by route_eco.tcl, in the same step.
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_REPORTS)/5_1_grt_congestion.png $(STAMPS)/route.stamp
+	$(STOCK_FLOW) POST_DETAIL_ROUTE_TCL=$(FLOW_MAKE_DIR)/route_eco.tcl do-5_2_route
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(STOCK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE AND GDS
+final: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.stamp
+	$(STOCK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	test -s $(FLOW_RESULTS)/6_final.def
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(STOCK_FLOW) do-gds
+
+$(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/image.stamp
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$@ \
+	openroad -exit -no_init $(PROJECT_ROOT)/scripts/layout_image.tcl > $(FLOW_REPORTS)/6_final_image.log 2>&1 \
+		|| { tail -20 $(FLOW_REPORTS)/6_final_image.log; rm -f $@; exit 1; }
+	test -s $@
+
+# CLOCK TREE FIGURES
+# Insertion delay, skew and slew at every sink, one corner a session, on the
+# final database with its extracted parasitics, or on the tree's own database.
+CLOCK_DB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/4_cts.odb)
+CLOCK_SPEF ?= $(if $(findstring 6_final,$(CLOCK_DB)),$(FLOW_RESULTS)/6_final.spef)
+
+clock-report: $(CLOCK_DB)
+	for corner in slow fast; do \
+		CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) FUNCTIONAL_SDC=$(FUNCTIONAL_SDC) \
+		$(PNR_COMMAND) $(FLOW_MAKE_DIR)/clock_report.tcl > $(FLOW_REPORTS)/clock_$$corner.log 2>&1 \
+			|| { tail -20 $(FLOW_REPORTS)/clock_$$corner.log; exit 1; }; \
+		grep -E "^(corner|clock|  )" $(FLOW_REPORTS)/clock_$$corner.log; \
+	done
+
 # EQUIVALENCE
 # The last netlist of the flow is proved against the RTL. The scan chains exist
 # only in the layout, so their outputs leave the netlist and the reference,
 # and the check holds the scan enable at 0.
-$(FLOW_RESULTS)/3_place_equiv.v: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/netlist.stamp
-	PLACED_DB=$< NETLIST=$@ NETLIST_DROPPED_PORTS='scan_out*' \
-	$(PNR_COMMAND) $(FLOW_MAKE_DIR)/write_netlist.tcl > $(FLOW_REPORTS)/3_place_netlist.log 2>&1 \
-		|| { tail -20 $(FLOW_REPORTS)/3_place_netlist.log; rm -f $@; exit 1; }
+# EQUIV_STAGE picks the database: 3_place by default, 6_final for the routed one.
+EQUIV_STAGE ?= 3_place
 
-equiv: $(FLOW_RESULTS)/3_place_equiv.v $(SYNTH_NETLIST)
+$(FLOW_RESULTS)/%_equiv.v: $(FLOW_RESULTS)/%.odb $(STAMPS)/netlist.stamp
+	PLACED_DB=$< NETLIST=$@ NETLIST_DROPPED_PORTS='scan_out*' \
+	$(PNR_COMMAND) $(FLOW_MAKE_DIR)/write_netlist.tcl > $(FLOW_REPORTS)/$*_netlist.log 2>&1 \
+		|| { tail -20 $(FLOW_REPORTS)/$*_netlist.log; rm -f $@; exit 1; }
+
+equiv: $(FLOW_RESULTS)/$(EQUIV_STAGE)_equiv.v $(SYNTH_NETLIST)
 	EQUIV_DIR=$(EQUIV_BUILD) EQUIV_TOP=urmia_cse EQUIV_PARAMETERS=NUM_LANES=$(NUM_LANES) \
 	EQUIV_NETLIST=$< EQUIV_STAGES=$(SYNTH_BUILD)/stages \
 	EQUIV_RTL="$(DESIGN_FILES)" EQUIV_MACROS="$(wildcard $(PROJECT_ROOT)/rtl/macros/*.sv)" \

@@ -41,8 +41,11 @@ set east_outer [expr {$core_right - $buffer_width}]
 set east_middle [expr {$east_outer - $channel - $buffer_width}]
 set east_inner [expr {$east_middle - $buffer_width}]
 
+# Rows stand 0.48 um apart, ten M4 pitches. Stacked flush, the top pins of the
+# lower memory left spacing and short markers on M4 against the one above.
+set row_pitch 84.48
 for {set row 0} {$row < 3} {incr row} {
-    set y [expr {$row_bottom + $row * $buffer_height}]
+    set y [expr {$row_bottom + $row * $row_pitch}]
     set west_bank $row
     set east_bank [expr {$row + 4}]
     place_memory "u_pfb.g_bank\\\[$west_bank\\\].u_sram_low.u_macro" fakeram_256x128 $west_outer $y MY
@@ -50,12 +53,12 @@ for {set row 0} {$row < 3} {incr row} {
     place_memory "u_pfb.g_bank\\\[$east_bank\\\].u_sram_low.u_macro" fakeram_256x128 $east_outer $y R0
     place_memory "u_pfb.g_bank\\\[$east_bank\\\].u_sram_high.u_macro" fakeram_256x128 $east_middle $y MY
 }
-set y_high [expr {$row_bottom + $buffer_height}]
+set y_high [expr {$row_bottom + $row_pitch}]
 place_memory {u_pfb.g_bank\[3\].u_sram_low.u_macro} fakeram_256x128 $west_inner $row_bottom MY
 place_memory {u_pfb.g_bank\[3\].u_sram_high.u_macro} fakeram_256x128 $west_inner $y_high MY
 place_memory {u_pfb.g_bank\[7\].u_sram_low.u_macro} fakeram_256x128 $east_inner $row_bottom R0
 place_memory {u_pfb.g_bank\[7\].u_sram_high.u_macro} fakeram_256x128 $east_inner $y_high R0
-set buffer_top [expr {$row_bottom + 3 * $buffer_height}]
+set buffer_top [expr {$row_bottom + 2 * $row_pitch + $buffer_height}]
 
 # NORTH BAND
 # The page-request table pairs up at the east edge. The reorder buffer slices
@@ -71,7 +74,19 @@ set table_left [expr {$core_right - $pair_width}]
 place_memory {u_fault.g_table\[0\].u_sram.u_macro} fakeregfile_64x64 $table_left [expr {$north_top - 28.0}] MY
 place_memory {u_fault.g_table\[1\].u_sram.u_macro} fakeregfile_64x64 [expr {$core_right - $file_width}] [expr {$north_top - 28.0}] R0
 
-set group_width [expr {5 * $pair_width}]
+# PIN EDGES OF THE BAND
+# A regfile has 212 pins on one 33.6 um edge, 0.144 um apart. With 14 um
+# channels the router left 351 markers at two of the ten pin edges, and it
+# could not clear them. The pairs now stand 32.4 um apart, six strap pitches
+# of the core grid and a whole number of M3 and M5 tracks, with 15.68 um
+# channels, so that every pin edge meets the straps and tracks alike. The band
+# is then set so that each pin edge lies about 2.5 um from the nearest M5 strap
+# pair (0.312 um wide every 5.4 um from x = 0.3 um, as in pdn.tcl) and so that
+# no M5 track (every 0.048 um from 0.012 um) runs through the 0.024 um wide
+# pins. That left no marker at any pin edge of the band.
+set band_channel 15.68
+set band_pitch [expr {2 * $file_width + $band_channel}]
+set group_width [expr {5 * $band_pitch}]
 set group_right [expr {min($die_middle + $group_width / 2, $table_left)}]
 set group_left [expr {$group_right - $group_width}]
 if {$group_left < $core_left} {
@@ -84,12 +99,20 @@ set pairs {
     {fakeregfile_128x64 {u_rob.g_slice\[4\].u_sram.u_macro} {u_rob.g_slice\[5\].u_sram.u_macro} 33.6}
     {fakeregfile_128x64 {u_rob.g_slice\[6\].u_sram.u_macro} {u_rob.g_slice\[7\].u_sram.u_macro} 33.6}
 }
+set strap_phase [expr {fmod($group_left + $file_width - 0.3, 5.4)}]
+set group_left [expr {$group_left - fmod($strap_phase - 3.1 + 5.4, 5.4)}]
+set track_phase [expr {fmod($group_left + $file_width - 0.012, 0.048)}]
+set group_left [expr {$group_left + fmod(0.032 - $track_phase + 0.048, 0.048)}]
+if {$group_left < $core_left} {
+    utl::error FLW 906 "The north band starts [expr {$core_left - $group_left}] um west of the core"
+}
+
 set x $group_left
 foreach pair $pairs {
     lassign $pair master west east height
     place_memory $west $master $x [expr {$north_top - $height}] MY
-    place_memory $east $master [expr {$x + $file_width + $channel}] [expr {$north_top - $height}] R0
-    set x [expr {$x + $pair_width}]
+    place_memory $east $master [expr {$x + $file_width + $band_channel}] [expr {$north_top - $height}] R0
+    set x [expr {$x + $band_pitch}]
 }
 
 # COUNTER STORE
@@ -97,7 +120,7 @@ foreach pair $pairs {
 # the middle prefetch column where the inner column leaves its top slot.
 set store_right $east_middle
 set store_left [expr {$store_right - $pair_width}]
-set store_bottom [expr {$row_bottom + 2 * $buffer_height}]
+set store_bottom [expr {$row_bottom + 2 * $row_pitch}]
 if {$store_left < $die_middle + 22.0} {
     utl::error FLW 905 "The counter store would overlap the keep-out by [expr {$die_middle + 22.0 - $store_left}] um"
 }

@@ -1,3 +1,7 @@
+# The bus stations go to their pin channels before the chains are ordered, so
+# that no chain link crosses a memory column to reach them.
+source [file join [file dirname [info script]] stations.tcl]
+
 # SCAN STITCH
 # The scan flops have QN only, so the data inverts at every stage.
 set block [ord::get_db_block]

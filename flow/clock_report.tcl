@@ -1,0 +1,84 @@
+# CLOCK ARRIVALS AT EVERY SINK
+# Insertion delay, skew and slew over all registers and memories of each
+# clock, gated or not, at one corner per session. Sign-off's own skew counts
+# the registers of one level only.
+set corner $::env(CLOCK_CORNER)
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner_key [dict get {slow SS fast FF} $corner]
+
+# LIBRARIES
+foreach flavour {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+        foreach file [glob $library_dir/asap7sc7p5t_${group}_${flavour}_${corner_key}_nldm_*.lib*] {
+            read_liberty $file
+        }
+    }
+}
+foreach memory {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
+    read_liberty $library_dir/$memory.lib
+}
+
+# DESIGN AND PARASITICS
+read_db $::env(CLOCK_DB)
+read_sdc $::env(FUNCTIONAL_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+    set parasitics "extracted ($::env(CLOCK_SPEF))"
+} else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+puts "corner $corner, parasitics $parasitics"
+
+# FIGURES BY CLOCK
+set failures 0
+foreach clock {clk pclk} {
+    set pins [all_registers -clock $clock -clock_pins]
+    set count 0
+    set earliest 1e30
+    set latest -1e30
+    set total 0.0
+    set slew_worst 0.0
+    set slew_pin ""
+    set late_pin ""
+    set early_pin ""
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set slew [get_property $pin slew_max]
+        if {$arrival eq "" || $slew eq ""} {
+            puts "FAIL no arrival at [get_full_name $pin]"
+            incr failures
+            continue
+        }
+        incr count
+        set total [expr {$total + $arrival}]
+        if {$arrival < $earliest} {
+            set earliest $arrival
+            set early_pin [get_full_name $pin]
+        }
+        if {$arrival > $latest} {
+            set latest $arrival
+            set late_pin [get_full_name $pin]
+        }
+        if {$slew > $slew_worst} {
+            set slew_worst $slew
+            set slew_pin [get_full_name $pin]
+        }
+    }
+    if {$count == 0} {
+        puts "FAIL clock $clock: no sink found"
+        incr failures
+        continue
+    }
+    puts [format "clock %s corner %s sinks %d latency min %.1f mean %.1f max %.1f skew %.1f slew max %.1f" \
+        $clock $corner $count $earliest [expr {$total / $count}] $latest [expr {$latest - $earliest}] $slew_worst]
+    puts "  earliest $early_pin"
+    puts "  latest $late_pin"
+    puts "  slowest edge $slew_pin"
+}
+
+if {$failures > 0} {
+    error "clock report: $failures failures"
+}

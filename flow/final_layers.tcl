@@ -1,0 +1,5 @@
+# TOP METALS
+# The platform gives M8 and M9 no resistance, which stops the grid analysis of
+# the final report. They take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
