@@ -16,24 +16,30 @@ Outline
 The core holds the synthesized cells and the memories at 58% utilisation.
 The memories cover 26,779 um\ :sup:`2` by their LEF outlines (16 of
 16.72 x 84, 12 of 8.36 x 33.6 and 4 of 8.36 x 28). At two lanes synthesis gives
-127,060 cells of 18,216 um\ :sup:`2`, so the core is
-(18,216 + 26,779) / 0.58 = 77,578 um\ :sup:`2`, which as a 2:3 rectangle on the
-row and site grid is 227.39 x 341.01 um. A margin of 2.16 um (eight rows) on
-each side makes the die 231.74 x 345.44 um. The flow derives the outline from
-the netlist it is given, so it follows the RTL until the outline is frozen.
+118,645 cells of 16,417 um\ :sup:`2`, so the core is
+(16,417 + 26,779) / 0.58 = 74,476 um\ :sup:`2`, which as a 2:3 rectangle on the
+row and site grid is 224.21 x 336.15 um (75,368 um\ :sup:`2`). A margin of
+about 2.2 um on each side makes the die 228.54 x 340.65 um. The flow derives
+the outline from the netlist it is given. The RTL is frozen, so this outline
+is the frozen one.
 
 ======  ============  =====================  =====================
 Lanes   Cells         Core (um)              Die (um)
 ======  ============  =====================  =====================
-2       127,060       227.39 x 341.01        231.74 x 345.44
+2       118,645       224.21 x 336.15        228.54 x 340.65
 3       147,816       235.39 x 352.89        239.75 x 357.46
 ======  ============  =====================  =====================
+
+The row for three lanes is from an earlier trial synthesis and is kept for
+comparison only.
 
 Prefetch buffer
 ---------------
 
-The 16 ``fakeram_256x128`` stand in three rows of 84 um, the lowest 10 um
-above the core's south edge, so the rows span y = 12.19 to 264.19. Their pins
+The 16 ``fakeram_256x128`` stand in three rows of 84 um, 0.48 um apart, the
+lowest 10 um above the core's south edge, so the rows span y = 12.19 to
+265.15. Stacked flush, the top pins of one memory left the router markers on
+M4 against the memory above it. Their pins
 are all on one long edge. R0 turns them west and MY east, and these are the
 only orientations used.
 
@@ -43,9 +49,9 @@ Column       x       Orientation  Holds
 West outer   2.16    MY           low halves of banks 0, 1, 2
 West middle  32.88   R0           high halves of banks 0, 1, 2
 West inner   49.60   MY           bank 3, low below high
-East inner   165.39  R0           bank 7, low below high
-East middle  182.11  MY           high halves of banks 4, 5, 6
-East outer   212.83  R0           low halves of banks 4, 5, 6
+East inner   162.21  R0           bank 7, low below high
+East middle  178.93  MY           high halves of banks 4, 5, 6
+East outer   209.65  R0           low halves of banks 4, 5, 6
 ===========  ======  ===========  ============================
 
 Bank ``B`` of the outer pairs is in row ``B mod 4``, counted from the south.
@@ -54,8 +60,8 @@ than 14 um next to a memory gets no tap. The outer and middle columns face
 each other across a 14 um pin channel. Rows stop 1.08 um from every memory,
 so each channel keeps 11.8 um of rows, with taps, for the hold buffers and the
 bank-row stations. The middle and inner columns stand back to back. The inner
-columns leave their top slot empty, so the spine is 99.1 um wide below the top
-row (x = 66.32 to 165.39) and 132.5 um wide beside it.
+columns leave their top slot empty, so the spine is 95.9 um wide below the top
+row (x = 66.32 to 162.21) and 129.3 um wide beside it.
 
 North band
 ----------
@@ -63,18 +69,26 @@ North band
 The reorder buffer, the queue state and the page-request table stand with
 their tops 14 um below the core's north edge, which leaves a strip above them
 for the R port register at the AXI pins and 31 um between them and the top
-prefetch row for the side stations. Pairs face each other across a 14 um
-channel and stand back to back with the next pair.
+prefetch row for the side stations. Pairs face each other across a 15.68 um
+channel and stand 32.4 um apart, back to back with the next pair.
+
+A regfile has 212 pins 0.144 um apart on one 33.6 um edge. With 14 um
+channels the router left 351 markers at two slices' pin edges, where an M5
+strap pair of the core grid or an M5 track met the pins. The pair pitch of
+32.4 um is six strap pitches and a whole number of M3 and M5 tracks, so every
+pin edge meets straps and tracks alike, and the band is set so that each pin
+edge lies about 2.5 um from the nearest strap pair and no M5 track crosses a
+pin (``runs/route-lanes2.rst``).
 
 =============================  ===================  =========  ===============
 Memories                       Master               y          x (MY, R0)
 =============================  ===================  =========  ===============
-Reorder slices 0 and 1         fakeregfile_128x64   295.58     39.07, 61.43
-Reorder slices 2 and 3         fakeregfile_128x64   295.58     69.79, 92.15
-Queue state 0 and 1            fakeregfile_64x64    301.20     100.51, 122.87
-Reorder slices 4 and 5         fakeregfile_128x64   295.58     131.23, 153.59
-Reorder slices 6 and 7         fakeregfile_128x64   295.58     161.95, 184.31
-Page-request table 0 and 1     fakeregfile_64x64    301.20     198.83, 221.19
+Reorder slices 0 and 1         fakeregfile_128x64   290.74     32.87, 56.91
+Reorder slices 2 and 3         fakeregfile_128x64   290.74     65.27, 89.31
+Queue state 0 and 1            fakeregfile_64x64    296.35     97.67, 121.71
+Reorder slices 4 and 5         fakeregfile_128x64   290.74     130.07, 154.11
+Reorder slices 6 and 7         fakeregfile_128x64   290.74     162.47, 186.51
+Page-request table 0 and 1     fakeregfile_64x64    296.35     195.65, 218.01
 =============================  ===================  =========  ===============
 
 The queue state and the reorder buffer are centred on the die, under the AXI
@@ -82,19 +96,19 @@ pins, as long as the page-request table at the east edge leaves room. The
 script stops with an error if the band is too low or too narrow for them.
 
 The counter store stands in the top row east of the keep-out as two pairs of
-``fakeregfile_128x64``, banks 0 and 1 at y = 180.19 and banks 2 and 3 at
-y = 213.79, at x = 151.39 (MY) and 173.75 (R0), with its back to the east
+``fakeregfile_128x64``, banks 0 and 1 at y = 181.15 and banks 2 and 3 at
+y = 214.75, at x = 148.21 (MY) and 170.57 (R0), with its back to the east
 middle column. The in-flight table and restart select take the space west of
 the keep-out, which has no memory.
 
 Keep-out
 --------
 
-The process monitor takes 40 x 30 um, centred left to right (x = 95.87 to
-135.87) with its centre a third of the die height below the north edge
-(y = 215.30 to 245.30). A hard placement blockage and routing blockages on M1
-to M5 cover it with a 2 um margin, x = 93.87 to 137.87 and y = 213.30 to
-247.30. The rows through it are split at the blockage before the taps go in,
+The process monitor takes 40 x 30 um, centred left to right (x = 94.27 to
+134.27) with its centre a third of the die height below the north edge
+(y = 212.10 to 242.10). A hard placement blockage and routing blockages on M1
+to M5 cover it with a 2 um margin, x = 92.27 to 136.27 and y = 210.10 to
+244.10. The rows through it are split at the blockage before the taps go in,
 so each row piece ends in an endcap 2 um from the monitor and no tap lands
 inside. M6 and M7 cross it, and so do the M8 and M9 straps.
 
@@ -109,10 +123,10 @@ track apart, which leaves room for three lanes under the spine.
 ====================================================  =====  =====  ============================================
 Ports                                                 Edge   Layer  Range (um)
 ====================================================  =====  =====  ============================================
-``axi_*``                                             north  M5     x = 39.07 to 192.67, over the reorder buffer
-``page_*``                                            east   M4     y = 266.19 to 343.44
-``cmd_*``, ``prog_*``                                 south  M5     x = 66.32 to 165.39, under the spine
-``apb_*``, ``scan_*``, clocks, resets, ``test_mode``  west   M4     y = 266.19 to 343.44
+``axi_*``                                             north  M5     x = 32.89 to 194.84, over the reorder buffer
+``page_*``                                            east   M4     y = 267.18 to 338.60
+``cmd_*``, ``prog_*``                                 south  M5     x = 66.35 to 162.20, under the spine
+``apb_*``, ``scan_*``, clocks, resets, ``test_mode``  west   M4     y = 267.18 to 338.51
 ====================================================  =====  =====  ============================================
 
 Power grid
@@ -145,11 +159,15 @@ Clock tree
 ``clk`` enters on the west edge in the north band. A trunk of ``BUFx12f``
 buffers about 60 um apart takes it east along the band, down past the west
 side of the keep-out and on to the mean position of its sinks, where the tree
-starts. At two lanes that is four buffers over 169 um, from y = 267.2 at the
-pin down x = 90.7 to (112.4, 210.6). The trunk is legalized and then held in
+starts. At two lanes that is four buffers over 164 um, from y = 268.1 at the
+pin to (102.2, 206.1). The trunk is legalized and then held in
 place, because the tree builder otherwise pulls free clock buffers to its
-root. The memories' clock pins are sinks of the register tree, so there is no
-separate memory tree. ``pclk`` gets a small tree of its own from its pin.
+root. The memories' clock pins are taken off the clock before the tree is
+built, so there is no separate memory tree. Afterwards each memory gets a
+buffer of its own at its clock pins, of the same cell as the nearest ungated
+register leaf and fed from the net above that leaf, so the memory sits at the
+registers' depth. A memory clock pin takes 25 fF, and two of them hung on a
+leaf net slowed its edge past 300 ps. ``pclk`` gets a small tree of its own from its pin.
 
 Clock wires are estimated on M4 and M5, the layers the tree is routed on.
 After the tree the functional constraints are read again with the tree marked
@@ -159,11 +177,34 @@ place of the stock repair of the step.
 
 Each clock gate drives a few hundred registers across the spine, so the tree
 builder sets its clock pin about 200 ps ahead of the registers that launch
-its enable, and the enable loses that much of the period. Copies of the gates
+its enable, and the enable loses that much of the period. Setup repair after
+the tree holds ``scan_en`` at 0, as sign-off does in the functional mode, and
+may resize the gates. Copies of the gates
 placed by their registers would put the clock pins deeper, but their enables
 then fan out across the spine and lose more than the copies gain, so the
 gates are left as the RTL has them. The clock step reports the gates' enable
 and test enable checks apart from the register ends.
+
+Stations
+--------
+
+The wide buses of the prefetch buffer run between registers that the RTL
+names (see ``doc/bus_plan.rst``), and three groups of them are put in place
+before the main placement and held there while the rest is placed:
+
+* Each bit of a bank read register stands just off the memory pin that feeds
+  it, in the pin channel, or in the spine for the inner column.
+* Each bit of a bank-row station stands in its pin channel level with the
+  highest memory pin that it writes there.
+* Each bit of a side station stands just above the top of the prefetch
+  columns, over the bank-row bit that it feeds.
+
+Their clock gates stand at the centre of the bits they clock. Left to the
+placer, the read registers and stations landed in the spine, and the read and
+write data then crossed the columns on M6, the only signal layer across a
+column that runs east and west. The first global route overflowed by 2,211
+tracks there. With the stations in place it ends about 70 tracks over
+(``runs/route-lanes2.rst``).
 
 Scan chains
 -----------
@@ -171,9 +212,10 @@ Scan chains
 Every flop but the 15 synchroniser first stages becomes the scan flop of the
 same drive and flavour after the floorplan. After the first global placement
 the flops on ``clk`` are cut into 15 bands of equal count from the south, and
-the flops on ``pclk`` form chain 15. Each chain runs east along the upper half
+the flops on ``pclk`` form chain 15. The bus stations are put in their places
+(see Stations below) before the chains are ordered. Each chain runs east along the upper half
 of its band and back west along the lower half, so both its ends are near the
-scan pins. At two lanes the ``clk`` chains hold 1,801 or 1,802 flops and chain
-15 holds 153. ``scan_chains.tsv`` beside the placed database lists every
+scan pins. At two lanes the ``clk`` chains hold 1,660 or 1,661 flops and chain
+15 holds 186. ``scan_chains.tsv`` beside the placed database lists every
 chain in order. The scan flops have QN only, so the data inverts at every
 stage.

@@ -33,23 +33,21 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 puts "corner $corner, parasitics $parasitics"
 
 # FIGURES BY CLOCK
-set failures 0
-foreach clock {clk pclk} {
-    set pins [all_registers -clock $clock -clock_pins]
+# Registers and memories are reported apart, because each memory hangs on a
+# buffer of its own beside the register tree.
+proc sink_figures {clock corner kind pins} {
     set count 0
     set earliest 1e30
     set latest -1e30
     set total 0.0
     set slew_worst 0.0
-    set slew_pin ""
-    set late_pin ""
-    set early_pin ""
+    set missing 0
     foreach pin $pins {
         set arrival [get_property $pin arrival_max_rise]
         set slew [get_property $pin slew_max]
         if {$arrival eq "" || $slew eq ""} {
             puts "FAIL no arrival at [get_full_name $pin]"
-            incr failures
+            incr missing
             continue
         }
         incr count
@@ -68,15 +66,32 @@ foreach clock {clk pclk} {
         }
     }
     if {$count == 0} {
-        puts "FAIL clock $clock: no sink found"
-        incr failures
-        continue
+        puts "FAIL clock $clock: no $kind sink found"
+        return 1
     }
-    puts [format "clock %s corner %s sinks %d latency min %.1f mean %.1f max %.1f skew %.1f slew max %.1f" \
-        $clock $corner $count $earliest [expr {$total / $count}] $latest [expr {$latest - $earliest}] $slew_worst]
+    puts [format "clock %s corner %s %s %d latency min %.1f mean %.1f max %.1f skew %.1f slew max %.1f" \
+        $clock $corner $kind $count $earliest [expr {$total / $count}] $latest [expr {$latest - $earliest}] $slew_worst]
     puts "  earliest $early_pin"
     puts "  latest $late_pin"
     puts "  slowest edge $slew_pin"
+    return $missing
+}
+
+set failures 0
+foreach clock {clk pclk} {
+    set registers {}
+    set memories {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            lappend memories $pin
+        } else {
+            lappend registers $pin
+        }
+    }
+    incr failures [sink_figures $clock $corner registers $registers]
+    if {$clock eq "clk"} {
+        incr failures [sink_figures $clock $corner memories $memories]
+    }
 }
 
 if {$failures > 0} {

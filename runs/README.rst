@@ -6,7 +6,8 @@ ps at the slow corner in functional mode, with the scan enable held at 0 and
 wires estimated from the placement, or from the global routes once they
 exist. TNS sums every path group. Area is the standard cells' placed area,
 taps and memories apart. Hold, overflow and DRC wait for the clock tree and
-the router.
+the router. DRC counts the router's markers, and the final row's overflow is
+that of its global route.
 
 =======================================  ============  ======  ==========  =======  ========  =======  ==========
 Run                                      Stage         WNS     TNS         Hold     Overflow  DRC      Area (um2)
@@ -22,6 +23,8 @@ Run                                      Stage         WNS     TNS         Hold 
 `timing-lanes2-rtl`_                     placement     -144    -6,389      not run  not run   not run  19,864
 `timing-lanes2-aim`_, synthesis at 90%   placement     -50     -474        not run  not run   not run  20,006
 `timing-lanes2`_                         placement     -11.5   -25.5       not run  not run   not run  20,027
+`route-lanes2`_, global route            global route  -46.3   -81.4       +3.4     73        not run  not run
+`route-lanes2`_, final                   final         -18.9   -21.8       +0.9     73        0        21,424
 =======================================  ============  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
@@ -34,3 +37,4 @@ Run                                      Stage         WNS     TNS         Hold 
 .. _timing-lanes2-rtl: timing-lanes2-rtl.rst
 .. _timing-lanes2-aim: timing-lanes2-aim.rst
 .. _timing-lanes2: timing-lanes2.rst
+.. _route-lanes2: route-lanes2.rst

@@ -1,0 +1,111 @@
+route-lanes2
+============
+
+The first pass to GDS at two lanes, on the RTL of commit f3d0161 and the
+flow of commit 9eff6bd. ``make final`` runs every stage from the synthesized
+netlist at eight threads in about seven minutes, detailed routing included.
+The figures are the stages' own reports at the slow corner, functional mode,
+with ``scan_en`` held at 0 from global routing on.
+
+Global route
+------------
+
+The route of `grt-lanes2`_ overflowed by 2,211 tracks on M6 over the prefetch
+columns. Moving only the bank read registers and the bank-row stations into
+the pin channels made it worse (5,042 tracks), because the scan chains had
+been ordered while those flops were still in the spine, so that every chain
+link to them crossed a column. The stations are now placed before the chains
+are ordered, the side stations stand above the columns over the bits they
+feed, and each station's clock gate stands at the centre of its bits.
+
+=================================  ============  =====  =====  =====
+Global route                       Overflow      M6     WNS    Hold
+=================================  ============  =====  =====  =====
+`grt-lanes2`_, stations in spine   2,211         2,020  -178   -13.3
+Read registers in the channels     5,042         4,403  -424   -60.4
+Stations before the scan order     453           401    -332   -10.9
+Side stations above the columns    71            68     +3.9   +4.4
+Final layout (commit 9eff6bd)      73            49     -46.3  +3.4
+=================================  ============  =====  =====  =====
+
+The router stops with ``73 gcell edges exceed the adjusted capacity by 73
+tracks; all have free tracks``. The last overflow lies one to three tracks
+deep along the column edges on M6 and by the keep-out's north-west corner
+on M2 and M4. Detailed routing was started on it, although the plan asks for
+a global route with no overflow first, and it finished with no marker. This
+remains an open item.
+
+Detailed route
+--------------
+
+With the north band laid out as before, the router left 351 markers on M4 at
+the pin edges of two reorder buffer slices, and three rounds of ripping up
+the nets with markers brought that only to 317. Two other layouts of the band
+moved the markers to other slices. A regfile has 212 pins 0.144 um apart on
+one edge, and an M5 strap pair of the core grid or an M5 track through a pin
+left the router no clean way out of them. The pairs now stand six strap
+pitches apart with 15.68 um channels and the band is set so that no pin edge
+meets a strap pair within 2 um and no M5 track crosses a pin. The last 18
+markers lay where the top pins of one prefetch memory met the one above, and
+the rows of memories now stand 0.48 um apart.
+
+====================  =======  ==================
+Layout                Markers  Where
+====================  =======  ==================
+Band as planned       351      two slices' pins
+Band moved 3.1 um     174      three slices' pins
+Six strap pitches     18       memory row joints
+Rows 0.48 um apart    0
+====================  =======  ==================
+
+Clock tree
+----------
+
+The memories' clock pins come off the clock before the tree and each memory
+gets its own buffer, fed from the net above the nearest ungated leaf. Hung on
+the leaf nets themselves, their 25 fF pins slowed a leaf's edge to 309 ps
+and spread the memory clocks over 220 ps. Setup repair now holds ``scan_en``
+at 0, since its 25,000 scan selects had taken the whole repair.
+
+=======================================  ==============  ===================
+Figure                                   Memory on leaf  Own memory buffer
+=======================================  ==============  ===================
+Hold cells after the tree                11,732          9,490
+Before memory inputs                     2,565           1,560
+Register latency, slow (ps)              not split       425.8 to 484.3
+Register skew, slow (ps)                 not split       58.6
+Memory latency, slow (ps)                359.5 to 580.3  326.4 to 495.8
+Worst clock slew, slow (ps)              309.1           99.5
+=======================================  ==============  ===================
+
+The second column's figures are on the final database with its extracted
+parasitics (``make clock-report``). The register skew covers every register,
+gated or not.
+
+Final database
+--------------
+
+==========================  ====================
+Figure                      Value
+==========================  ====================
+Synthesized cells           118,645
+Placed cells                144,247 and 10,791 taps
+Router markers              0
+Setup WNS, TNS (slow)       -18.9 ps, -21.8 ps
+Hold (fast)                 +0.9 ps
+SLVT share                  9.1%
+Cells and memories / core   64.0%
+Scan chains                 16, 25,091 flops, flush passes
+Equivalence with the RTL    passes (57 s)
+==========================  ====================
+
+The worst setup path runs from ``cmd_ready[0]`` to the enable of lane 0's
+command port clock gate. The input arrives 450 ps after the clock edge, as
+its budget says, and the gate's clock pin sits about 210 ps earlier in the tree
+than the registers it clocks.
+
+Not checked here: sign-off's own timing, DRC and LVS (see the sign-off
+record), and the shift mode's timing after routing. The tool's lines are in
+``tools/logs/route-lanes2.txt``.
+
+.. _grt-lanes2: grt-lanes2.rst
