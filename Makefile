@@ -6,6 +6,8 @@ SIM_VERILATOR ?= verilator --binary --timing -Wno-fatal
 include flow/flow.mk
 include tools/sim.mk
 include tb/tb.mk
+include tests/coverage/coverage.mk
+include tests/four_state/four_state.mk
 include tests/scan/scan.mk
 include scripts/targets/targets.mk
 
@@ -59,11 +61,19 @@ self-test: build/latency/files.f $(FLOW_RESULTS)/3_place.def
 	grep -q "FAIL macro orientations" build/latency/bad_place.log
 	$(MAKE) --no-print-directory scan-flush-self-test
 	$(MAKE) --no-print-directory targets-self-test
+	$(MAKE) --no-print-directory coverage-self-test
+	$(MAKE) --no-print-directory four-state-reset-self-test
 	@echo "self-test: every check failed on its bad inputs as it must"
 
 # CONTINUOUS INTEGRATION
 ci: signoff-ci latency place equiv early check-floorplan self-test
 
 # FULL SIGN-OFF (outside CI)
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+# Every result is rebuilt to GDS, the own checks run on it, and then the whole
+# sign-off. The checks all run before the verdict, so one miss hides no other.
+SIGNOFF_OWN_CHECKS = latency four-state-reset coverage scan-flush targets clock-report power-sources
+
+signoff: final
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_final
+	$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/urmia_cse

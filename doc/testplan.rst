@@ -113,6 +113,8 @@ state. It fails the run on any of the following.
   reorder entry that is still outstanding.
 * A page request without a FAULT waiting, or with another page, access or
   PASID.
+* A new command of a queue that was disabled before its page response. After
+  such a response only the commands of the restart set may follow.
 * A register read that differs from the prediction, a refusal that the
   specification does not allow, or an access taken that it refuses.
 * A queue reported idle while the bench still sees a command or a beat of it
@@ -173,7 +175,7 @@ two clocks never share an edge.
        specification's 0.21
      - Performance, R3
    * - ``+test=faults``
-     - Eleven scenarios in turn. A fault among the first commands after
+     - Fifteen scenarios in turn. A fault among the first commands after
        reset, with the older command unreported. One page. One command over
        three unmapped pages (two source, one destination). Eight queues
        faulting together, with responses out of order. Eight queues whose
@@ -182,13 +184,20 @@ two clocks never share an edge.
        FAULT while the port register holds a command of the queue with
        ``cmd_ready`` low. A queue disabled while its page request is out. An R
        error while a page request is out. A FAULT stepped across the cycle of
-       a slot allocation. A second FAULT during a reissue.
+       a slot allocation. A second FAULT during a reissue. FAULTs and then
+       other reports offered on all four ports in one cycle. Long commands
+       resumed from large saved counts. Every queue, eight at a time, disabled
+       while its page request is out, once with a restart set of one command
+       and once with a set of eight and two more descriptors landed, with
+       ``axi_arready`` held low while the doorbells are rung.
      - Fault counts per scenario, resume addresses of every reissue, error
        codes 3 and 1, idle status, 16 DONEs and 64 free slots after the
        failed responses, the stalled command held until taken and then
        dropped by its old epoch, 64 free slots after every allocation trial,
-       a FAULT taken before the whole set was reissued
+       a FAULT taken before the whole set was reissued, no new command of a
+       queue disabled before its page response
      - Faults and restart, R6, R7, R8, protocol-model counterexamples
+
    * - ``+test=half_beat``
      - Ring of 64 with 33 posted. Command 1 is slow and faults only after the
        beat of indices 32 and 33 has landed, then 31 more are posted
@@ -214,10 +223,18 @@ two clocks never share an edge.
        once eight of its commands are done and its next reads are out, and
        its enable is then refused. The others are disabled after it, and all
        four get new rings. A queue whose read fails, re-enabled with a new
-       ring.
+       ring. Four queues, two on each lane, disabled with descriptors landed
+       behind a held port, then given new rings while another queue of the
+       lane is busy. On each lane, a queue enabled again while its old
+       descriptors drain from the lane, with the port released at eleven
+       delays from 0 to 60 cycles. Sixteen queues started while eight others
+       hold slow commands and landed descriptors.
      - Every new command matches the new ring, completion indices, 64 free
-       slots
+       slots, the other queue of the lane finishing while the disabled queue
+       still holds descriptors in the lane, no old descriptor issued after a
+       start, the busy queues finishing after the starts
      - Enable and disable, R10
+
    * - ``+test=rings``
      - RING_CFG with log2 sizes 0, 1, 2, 17, 18 and 31, and ring registers
        written while enabled. Rings of 256 (base on a 4 KB boundary and 0xA40
@@ -343,6 +360,266 @@ Figures
 The bench does not fail a run on a figure. The throughput goal is judged by
 sign-off, and the other figures are compared with the specification in the
 run records, so that a throughput shortfall never hides a functional result.
+
+Coverage
+--------
+
+``make coverage`` measures line and branch coverage of the RTL in ``rtl/``
+over the twelve runs of the run list. The macro models and the bench are not
+counted. The bench is built a second time with the two-state simulator's line
+and branch points (``tools/verify.mk``), every run must pass, and the points
+of all runs are merged and annotated under ``build/verify/coverage``.
+
+* The instances of a module count as one.
+* A line is a source line that holds a statement of some block. It counts as
+  reached when every block that holds it ran.
+* A branch is each arm of an ``if`` or ``?:`` and each case item.
+* The target fails below 90% of lines or of branches.
+
+Modules without a procedure or a branch (the top, the clock gate, the reset
+bypass and the memory wrappers) have no points. Exclusions stand in
+``tests/coverage/exclusions.txt``, one a line with its reason, and one that
+matches nothing fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Excluded
+     - Reason
+   * - ``fixed_bits`` in ``cse_resume_address``
+     - A constant function, run only at elaboration to set two localparams
+   * - Both arms of ``if (counter_read_ready || decode_drop)`` in ``cse_lane``
+     - The counter store refuses a read only when two lanes ask for one
+       bank. At two lanes lane 0 reads even queues and lane 1 odd ones, and
+       the bank is the low two bits of the queue.
+
+Figures with the current bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Lines
+     - Branches
+   * - ``cse_async_fifo``
+     - 9 of 9
+     - 6 of 6
+   * - ``cse_fault``
+     - 174 of 174
+     - 84 of 86
+   * - ``cse_fetch``
+     - 97 of 99
+     - 82 of 82
+   * - ``cse_handshake``
+     - 11 of 11
+     - 6 of 6
+   * - ``cse_lane``
+     - 195 of 195
+     - 58 of 58
+   * - ``cse_lane_queue``
+     - 20 of 20
+     - 22 of 22
+   * - ``cse_pfb``
+     - 49 of 49
+     - 22 of 22
+   * - ``cse_progress``
+     - 99 of 99
+     - 28 of 28
+   * - ``cse_regs``
+     - 81 of 81
+     - 64 of 65
+   * - ``cse_reset_sync``
+     - 11 of 11
+     - 4 of 4
+   * - ``cse_restart_select``
+     - 33 of 33
+     - 2 of 2
+   * - ``cse_resume_address``
+     - 58 of 58
+     - 4 of 4
+   * - ``cse_rob``
+     - 73 of 73
+     - 40 of 40
+   * - ``cse_sync``
+     - 3 of 3
+     - none
+   * - All
+     - 913 of 915 (99.8%)
+     - 422 of 425 (99.3%)
+
+Not reached, and not excluded because we have not shown them unreachable:
+
+* ``cse_fetch``, the reread of queue state for a burst that lacks its data.
+* ``cse_fault``, the pick of a FAULT that waits while another is selected.
+  One FAULT acts a cycle and the select takes one a cycle, so it may be
+  unreachable.
+* ``cse_fault``, the cancel of a page request whose queue is started while it
+  goes out. It is likely unreachable, since the queue holds the slot of its
+  FAULT until the response and so cannot be started before.
+* ``cse_regs``, a register access whose queue-state read is refused because
+  fetch or a PASID lookup uses the port in that cycle. A run with ring
+  register reads during heavy fetch would reach it.
+
+``make coverage-self-test`` feeds the figures of the ``errors`` run alone
+(84.7% of branches), a bar of 101% and an exclusion that matches nothing, and
+each must fail.
+
+Four-state reset check
+----------------------
+
+``make four-state-reset`` runs ``tests/four_state/reset_check_tb.sv`` in the
+four-state simulator, where every register and memory of the engine starts
+unknown. Both resets are low from time 0 for 40 ``clk`` cycles, ``rst_n`` is
+released first and ``presetn`` 13 ns later. One queue (1, on lane 1 and
+progress port 1) then gets a ring of 8 and four descriptors, its first report
+is a FAULT answered by a successful page response, and every later report is a
+DONE. ``FREE_SLOTS`` and ``QUEUE_INDEX`` are read back, and the run ends with a
+core reset alone of 12 cycles and an APB reset alone of 35 ns.
+
+The bench lists the control outputs itself. They are sampled at every falling
+edge of their clock from the third edge after their reset first falls, so the
+check covers the reset itself as well as the cycles after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Must be known
+   * - ``axi_arvalid``, ``axi_rready``, ``page_req_valid``,
+       ``page_rsp_ready``, ``cmd_valid``, ``prog_ready``
+     - in every sampled ``clk`` cycle
+   * - ``apb_pready``
+     - in every sampled ``pclk`` cycle
+   * - ``apb_pslverr``, and ``apb_prdata`` of a read
+     - in the cycle that completes an access
+   * - AR fields, ``page_req_data``, ``cmd_data``
+     - while their valid is 1
+   * - ``scan_out``
+     - not checked, because it carries only the scan chains, which are
+       inserted in the layout and unused in operation
+
+The run also fails if no output was unknown before reset, which would mean
+that it did not start from unknown state. It prints ``FOUR-STATE PASS`` or
+``FOUR-STATE FAIL`` and exits non-zero on a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - The RTL
+     - ``FOUR-STATE PASS``, 1,042 ``clk`` and 90 ``pclk`` cycles sampled, 6
+       commands
+   * - A copy of ``cse_fetch`` without the reset of ``ar_main_valid``
+     - ``FOUR-STATE FAIL``, ``axi_arvalid`` unknown at 81.9 ns
+   * - The RTL with ``+inject_unknown=1``, which makes the bench read
+       ``axi_arvalid`` as unknown in one cycle
+     - ``FOUR-STATE FAIL``
+
+The last two are ``make four-state-reset-self-test``.
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and a mutant counts as caught when some run fails or hangs.
+The runs below were added or sharpened for the survivors of its first run on
+this bench. Each checks a rule of the specification, not a detail of the RTL.
+
+* ``faults``: every queue, eight at a time, disabled while its page request is
+  out, and the reference model's rule that such a queue takes no new slot
+  after the response. ``axi_arready`` is held low while the doorbells are
+  rung, so read requests pass through the AR skid register.
+* ``reenable``: a disabled queue's descriptors left in the lane while another
+  queue of the lane must still finish, on both lanes. A start stepped across
+  the drain of old descriptors. Sixteen starts beside eight busy queues.
+* The reference model also fails an ARID that is reused while a burst with
+  that ID is outstanding.
+
+The ``faults`` run now simulates about 92,000 ``clk`` cycles and
+``reenable`` about 33,000. Sign-off's bench check gives 27.4 s of simulation
+for the twelve runs, inside the 40 s it allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Before
+     - After
+   * - All modules
+     - 26 of 30
+     - 19 of 30 (63%)
+     - 23 of 30 (77%)
+   * - Control logic
+     - 14 of 20
+     - 13 of 20 (65%)
+     - 16 of 20 (80%)
+
+The new runs catch mutants in the AR skid address, the lanes' decode drop,
+the squash of a started queue at decode, the landed and unallocated counts of
+single queues, and the halves of one reorder entry. The figure over all
+modules stays below its bar. Five of its seven survivors cannot be seen at the
+ports, so 25 of 30 is the most this draw allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no run catches it
+   * - ``cse_reset_sync.sv:81``, ``ack_wait`` bit 0 stuck at 1, so the ack
+       timeout after a joint reset is 24 cycles and not 48
+     - The timeout is used only when a joint reset starts while the ack of
+       the one before is still high. The APB side then stays cleared
+       throughout, so an earlier core release shows at no port. We found no
+       sequence that shows it.
+   * - ``cse_async_fifo.sv:40``, a bit of the doorbell FIFO's full compare
+       inverted
+     - The flag differs only with three or more doorbells in the FIFO. A
+       doorbell takes two ``pclk`` cycles, the core takes it within a few
+       ``clk`` cycles, and doorbells are refused while the APB side sees a
+       core reset, so the FIFO never holds more than two.
+   * - ``cse_handshake.sv:71``, the answer toggle set to 1 at the clear
+     - After a joint reset the core serves one request of its own, the
+       cleared one, which reads ``ID``. No register changes, and the only
+       trace is a later completion of the first access, which the
+       specification does not bound.
+   * - ``cse_sram_rf64.sv:13``, the write clock of the restart-index table
+       inverted
+     - The entry is written at the select and read only at the page
+       response, two or more cycles later, so a write half a cycle early is
+       never seen.
+   * - ``cse_clock_gate.sv:9``, the test enable of prefetch bank 7's read
+       register inverted
+     - The gate is then always open. The register is read in the cycle after
+       each load, so the extra loads change only power.
+   * - ``cse_reset_bypass.sv:14``, the raw reset stuck at 0 at the AND gate
+     - The gate passes the raw reset only with ``test_mode`` = 1, which is 0
+       in operation.
+   * - ``cse_lane.sv:658``, lane 0, queue 34, the low bit of the unallocated
+       count stuck at 1 in the reissue range compare
+     - Can be caught. It stops the last read of a disabled queue's reissue
+       when every descriptor read so far has its slot. The runs do not reach
+       that order of reads and allocations for queue 34.
+   * - ``cse_progress.sv:236``, the fault turn's low bit stuck at 1
+     - The turn then visits ports 0 and 2 only. That changes which waiting
+       FAULT acts first, an order that the specification leaves free, and
+       each still acts within four cycles.
+   * - ``cse_rob.sv:194``, reorder entry 82's last flag loaded when the entry
+       is not allocated
+     - Not analysed to the end. The flag then follows the allocation in
+       progress, which matched the true flag in every run. An early release
+       would let an ID be reused, which the reference model now fails.
+   * - ``cse_lane.sv:649``, lane 1, queue 27, bit 3 of the unallocated count
+       inverted
+     - Can be caught. The count is then off by 8 in every other cycle, which
+       matters only when a disabled queue's rewind samples it in that phase.
+       A third pass with the page response one cycle later did not catch it
+       and was dropped for its run time.
+   * - ``cse_progress.sv:202``, port 0's station index loaded in every cycle
+     - Shows only if a report of another queue enters port 0 while its FAULT
+       waits for the turn, when the FAULT's count would be saved under that
+       report's index. The four-port FAULT scenario does not produce that.
 
 Status on the current RTL
 -------------------------
