@@ -6,14 +6,14 @@ called stations here, and each station is a bank of flops behind its own
 clock gate where the RTL has one. The prefetch columns block M1 to M4, so
 over a column a bus can run only on M5 and M7 (north) or M6 (east). The
 monitor keep-out blocks M1 to M5, and only M6 and M7 cross it. The figures
-below are for two lanes, on the die of 233.05 x 347.41 um that the flow
-gives at present.
+below are for two lanes, on the frozen die of 228.54 x 340.65 um.
 
 Each figure is marked as planned or as measured. Station positions are
-measured on the clock tree database of `cts-lanes2-gates`_ and give the
-median flop and the span that holds 80% of the bank's flops. Nothing is
-routed yet, so no slack per segment is measured. That table waits for the
-first routed database.
+measured on the final database of `route-lanes2`_ and give the median flop
+(the lanes' registers of both lanes together) and the span that holds 80% of
+the flops. The bank read registers, the bank-row stations and the side
+stations are put in place by ``flow/stations.tcl`` before the main placement
+(see the floorplan note, section Stations).
 
 Stations
 --------
@@ -31,62 +31,62 @@ Stations
      - 512
      - R port register ``u_rob.port_data``
      - north strip above the reorder buffer
-     - (136.4, 339.4), x 47 to 182, y 333 to 343
+     - (114.3, 331.0), x 41 to 183, y 321 to 336
    * - Drain, west
      - 512
      - side station ``u_rob.g_station[0].station_data``
      - north band, west of centre
-     - (69.5, 210.9), x 24 to 173, y 153 to 252
+     - (25.5, 270.9), x 18 to 34, y 266 to 276
    * - Drain, west
      - 512
      - bank-row station ``u_pfb.g_station[0].held_data``
      - west pin channels
-     - (67.7, 210.1), x 21 to 169, y 151 to 248
+     - (25.5, 196.4), x 21 to 30, y 144 to 249
    * - Drain, east
      - 512
      - side station ``u_rob.g_station[1].station_data``
      - north band, east of centre
-     - (162.8, 206.6), x 34 to 203, y 157 to 266
+     - (201.9, 273.2), x 194 to 211, y 269 to 277
    * - Drain, east
      - 512
      - bank-row station ``u_pfb.g_station[1].held_data``
      - east pin channels
-     - (168.9, 198.2), x 36 to 203, y 158 to 259
+     - (202.8, 196.6), x 198 to 207, y 143 to 250
    * - Bank read
      - 8 x 256
      - bank read register ``u_pfb.g_bank[B].read_register``
      - pin channel of bank B
-     - medians at x 95 to 130, y 15 to 101
+     - beside their memory pins, x 22 to 206, y 21 to 202
    * - Bank read
      - 8 x 256
      - lane queue ``g_lane[L].u_lane.u_queue.g_entry[E].stored_data``
      - lower spine
-     - (108.1, 82.6) and (113.9, 83.2)
+     - (108.8, 76.1), x 89 to 127, y 21 to 110
    * - Command
      - L x 256
      - command register ``g_lane[L].u_lane.command_data``
      - lower spine, above the pins
-     - (82.3, 10.0) and (162.8, 15.9)
+     - (134.1, 10.3), x 66 to 160, y 5 to 75
    * - Command
      - L x 256
      - port register ``g_lane[L].u_lane.port_data``
      - at the south pins
-     - (83.7, 6.2) and (162.4, 9.7)
+     - (134.7, 8.4), x 65 to 160, y 4 to 64
    * - Progress
      - 4 x 96
      - port register ``u_progress.port_*``
      - at the south pins
-     - (168.7, 107.7), x 157 to 209, y 4 to 223
+     - (159.3, 10.3), x 144 to 192, y 4 to 191
    * - Progress
      - 4 x 96
      - station ``u_progress.station_*``
      - lower spine, below the progress unit
-     - (170.6, 109.1), x 158 to 208, y 5 to 224
+     - (158.9, 93.7), x 140 to 192, y 6 to 203
    * - Page request
      - 128
      - request register ``u_fault.request_*``
      - page interface, north band east
-     - (150.0, 278.4), x 144 to 218, y 264 to 337
+     - (142.0, 218.4), x 137 to 206, y 197 to 315
 
 Some bits never change and have no flop: the bank read register holds 240
 of its 256 bits, the command port 253, a progress report 93 of 96 and the
@@ -121,8 +121,9 @@ M7     12.5        0.147      200           0.54           135
 These are planned figures. No segment is longer than about 300 um, so a
 wire needs one or two repeaters at most. The repeaters of a bus that runs
 over a column must stand in the pin channels or the spine, because the
-columns have no rows. The router's own repair places them today, and the
-measured spacing comes with the routed database.
+columns have no rows. The router's own repair places them today, and their
+measured count and the longest wire between two stages of each segment are
+given under Post-route slack.
 
 Routes
 ------
@@ -141,7 +142,7 @@ Routes
      - north of it
    * - Drain
      - reorder buffer to side station
-     - M5
+     - M4, M6
      - north band
    * - Drain
      - side station to bank-row station
@@ -149,7 +150,7 @@ Routes
      - down over its own columns, west or east of it
    * - Drain
      - bank-row station to the SRAM write pins
-     - M4 in the channel
+     - M5, M7 down the channel
      - in the channel
    * - Bank read
      - SRAM read pins to bank read register
@@ -157,7 +158,7 @@ Routes
      - in the channel
    * - Bank read
      - bank read register to lane queue
-     - M6 over the inner column
+     - M5, M6 over the inner column
      - below it, in the lower spine
    * - Command
      - lane to command and port registers
@@ -165,11 +166,11 @@ Routes
      - below it, in the lower spine
    * - Command
      - port register to south pins
-     - M5
+     - M5, M7
      - below it
    * - Progress
      - south pins to port register
-     - M5
+     - M5, M7
      - below it
    * - Progress
      - port register to station and the progress unit
@@ -177,49 +178,206 @@ Routes
      - up the lower spine to the top row east of it
    * - Page request
      - fault unit to request register
-     - M7
+     - M6, M7
      - up from the top row, east of it
    * - Page request
      - request register to east pins
      - M4, M6
      - north band
 
-The layers are planned. The first global route (`grt-lanes2`_) found no
-overflow over the keep-out on M6 or M7.
+The layers of six segments follow the final route of `route-lanes2`_, where
+the router spread them over two layers rather than the one first planned:
+the drain out of the reorder buffer runs on M4 and M6 along the north band,
+the write data runs down the pin channels on M5 and M7, the bank read data
+leaves the channels on M5 and M6, and the command, progress and page request
+wires each take two layers. Nothing of any bus crosses the keep-out on M1 to
+M5.
 
 Placement against the plan
 --------------------------
 
-The measured stations differ from the plan in ways that the global route
-already shows.
+The first placements put the drain's stations and the bank read registers in
+the spine, and their write and read data then crossed the columns on M6,
+which overflowed the first global route by 2,211 tracks (`grt-lanes2`_). The
+three groups are now held in their planned places, and the measured
+positions above match the plan for them. The rest still differ:
 
-* The drain's two stations of each side stand together beside the keep-out
-  in the top prefetch row, and the flops of each station span almost the
-  whole width, so the west and east drains overlap. The write data then runs across the
-  columns on M6 to the pin channels, and together with the bank read data
-  this gives 93% of the M6 overflow of `grt-lanes2`_.
-* The bank read registers stand in the spine rather than in the pin
-  channels, so the SRAM read data, not the registered data, crosses the
-  middle and inner columns. The SRAM's output delay and the crossing then
-  share one period.
-* The command port registers are at the south edge as planned, but lane 1's
-  spread east to x = 209 um, over 40 um past the last command pin, under the
-  east columns. The tightest gcells of the global route are there.
-* The progress port registers and stations stand together up the east side
-  of the die (x = 157 to 209 um), from the south edge to the top row, so the
-  pins' segment is long and the station segment is short, the reverse of the
-  plan.
-* The page request register stands in the north band as planned, about
-  80 um west of its pins at its median.
+* The progress port registers and stations stand together in the lower spine
+  east of the lanes (x = 140 to 192 um), from the south edge up to the top
+  row, rather than the port registers at the pins and the stations below the
+  progress unit. Their segments have the least slack of all (48 and 67 ps).
+* The page request register spreads from the top row to the north band
+  (y = 197 to 315 um) rather than standing in the band.
 
-Holding each station in its planned region in the placement is the next
-step, after which the global route is run again.
+Neither is held by the flow, and both segments meet timing.
 
 Post-route slack
 ----------------
 
-Not measured. Nothing is routed in detail yet. Once it is, this table gives
-the worst slack of each segment above from the extracted database.
+``make target-bus-plan`` measures each segment of the route table on the
+latest layout database, the final one once it exists. The nets of a segment
+are those on a path between its two ends (stations, ports or memory pins)
+with only logic in between. Slack is the worst setup slack between the ends
+at the slow corner in functional mode. Parasitics, layers and keep-out
+crossings come from the detailed wires once they exist, and from the
+global-route guides before that.
+
+A segment keeps to the plan when both of these hold:
+
+* The planned layers carry at least half of its wire on M4 to M7. M2 and M3
+  serve pin access and short hops and are not judged.
+* None of its wire on M1 to M5 lies over the keep-out's placement blockage.
+  A guide is a run of whole gcells (0.57 um), so a guide counts only when it
+  reaches more than one gcell inside.
+
+Slack is reported but not judged here, since sign-off times every path. The
+repeaters are every buffer and inverter on the segment, so hold buffers and
+the inverter behind each QN-only flop count too. The longest hop is the
+largest distance from a driver to its farthest load on the segment.
+
+The figures below come from the final database of `route-lanes2`_, with
+the parasitics extracted from its detailed wires. Every segment keeps to its
+layers and has positive slack. The drain out of the reorder buffer has no
+repeater on its 199 um, which its 385 ps of slack allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 7 8 8 20 9 8 6
+
+   * - Bus
+     - Segment
+     - Bits
+     - Slack (ps)
+     - Planned
+     - Use of M4 to M7
+     - Repeaters
+     - Longest hop (um)
+     - Result
+   * - AXI R
+     - north pins to the R port register
+     - 512
+     - 245.0
+     - M5
+     - M4 25%, M5 75%, M6 0%, M7 0%
+     - 2,646
+     - 28
+     - pass
+   * - Drain
+     - reorder buffer to side station
+     - 1,024
+     - 384.7
+     - M4, M6
+     - M4 46%, M5 18%, M6 33%, M7 3%
+     - 0
+     - 199
+     - pass
+   * - Drain
+     - side station to bank-row station
+     - 1,024
+     - 294.9
+     - M5, M7
+     - M4 7%, M5 53%, M6 3%, M7 36%
+     - 1,586
+     - 115
+     - pass
+   * - Drain
+     - bank-row station to the SRAM write pins
+     - 2,048
+     - 142.2
+     - M5, M7
+     - M4 5%, M5 38%, M6 17%, M7 39%
+     - 4,485
+     - 172
+     - pass
+   * - Bank read
+     - SRAM read pins to bank read register
+     - 1,920
+     - 526.6
+     - M4
+     - M4 100%, M5 0%
+     - 477
+     - 9
+     - pass
+   * - Bank read
+     - bank read register to lane queue
+     - 3,840
+     - 118.1
+     - M5, M6
+     - M4 24%, M5 25%, M6 33%, M7 17%
+     - 5,217
+     - 133
+     - pass
+   * - Command
+     - lane to command and port registers
+     - 1,012
+     - 201.8
+     - M4, M5
+     - M4 21%, M5 57%, M6 12%, M7 11%
+     - 1,352
+     - 104
+     - pass
+   * - Command
+     - port register to south pins
+     - 512
+     - 106.9
+     - M5, M7
+     - M4 16%, M5 50%, M6 4%, M7 31%
+     - 1,012
+     - 140
+     - pass
+   * - Progress
+     - south pins to port register
+     - 380
+     - 48.3
+     - M5, M7
+     - M4 15%, M5 42%, M6 8%, M7 35%
+     - 1,063
+     - 123
+     - pass
+   * - Progress
+     - port register to station and the progress unit
+     - 428
+     - 67.2
+     - M5, M7
+     - M4 36%, M5 41%, M6 12%, M7 11%
+     - 702
+     - 117
+     - pass
+   * - Page request
+     - fault unit to request register
+     - 143
+     - 106.8
+     - M6, M7
+     - M4 24%, M5 22%, M6 25%, M7 29%
+     - 484
+     - 111
+     - pass
+   * - Page request
+     - request register to east pins
+     - 128
+     - 129.3
+     - M4, M6
+     - M4 64%, M5 11%, M6 25%, M7 0%
+     - 158
+     - 73
+     - pass
+
+What the global route shows:
+
+* No segment crosses the keep-out on M1 to M5.
+* Every segment meets setup on these estimates. The tightest are the
+  progress pins (11.8 ps), the fault unit to the page request register
+  (32.1 ps) and the command port to its pins (39.3 ps).
+* Only three segments keep to their planned layers. The flow gave the
+  router no layer range for any bus, so it spread each one over M4 to M7.
+  The segments planned on M4 in the pin channels put only 15% and 23% of
+  their wire there, because their stations stand in the spine (see Placement
+  against the plan).
+* The drain out of the reorder buffer and the SRAM read data carry no
+  repeater at all, over wires of up to 227 and 263 um, and the bank-row
+  station's write data runs up to 384 um. These are the segments whose
+  stations are not where the plan puts them.
 
 .. _cts-lanes2-gates: ../runs/cts-lanes2-gates.rst
 .. _grt-lanes2: ../runs/grt-lanes2.rst
+.. _route-lanes2: ../runs/route-lanes2.rst
