@@ -10,8 +10,9 @@ include tests/coverage/coverage.mk
 include tests/four_state/four_state.mk
 include tests/scan/scan.mk
 include scripts/targets/targets.mk
+include scripts/power/power.mk
 
-.PHONY: all model lint bench four-state latency signoff-ci early check-floorplan ci signoff self-test
+.PHONY: all model lint bench four-state latency signoff-ci early check-floorplan ci signoff self-test equiv-final
 
 all: place
 
@@ -63,10 +64,24 @@ self-test: build/latency/files.f $(FLOW_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory targets-self-test
 	$(MAKE) --no-print-directory coverage-self-test
 	$(MAKE) --no-print-directory four-state-reset-self-test
+	$(MAKE) --no-print-directory power-self-test
 	@echo "self-test: every check failed on its bad inputs as it must"
 
+# ROUTED NETLIST
+equiv-final: final
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_final
+
 # CONTINUOUS INTEGRATION
-ci: signoff-ci latency place equiv early check-floorplan self-test
+# Twelve steps, one make call each, so that the checks after the flow find
+# the final database. The flow runs at full size through detailed routing to
+# GDS.
+CI_STEPS = signoff-ci latency coverage four-state-reset final equiv-final early check-floorplan \
+	scan-flush targets clock-report self-test
+
+ci:
+	for step in $(CI_STEPS); do \
+		$(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
+	done
 
 # FULL SIGN-OFF (outside CI)
 # Every result is rebuilt to GDS, the own checks run on it, and then the whole

@@ -146,10 +146,10 @@ Paths that crossed the die or ran too deep at placement were cut by registers th
 add a cycle inside a unit but change nothing at the ports beyond the latencies that
 the interface note gives.
 
-* The restart select compares every slot with the picked queue in one cycle and
-  registers, for each value of ring index bits 3:0, whether the queue holds it,
-  with the upper index bits of both sides. The oldest index is decoded from these
-  registers in the next cycle, on its way into the page-request table.
+* The restart select compares every slot with the picked queue and decodes the
+  oldest ring index in one cycle, register to register, into ``select_index``.
+  The picked queue is held in four equal registers, each feeding the compares
+  of 16 slots, because one register could not drive all 64 in time.
 * Slots, lanes and the lane queue keep the ring index modulo 32, because a queue's
   slots lie within 8 of its completion index.
 * Fetch selects the picked queue's state into registers in a stage of its own
