@@ -221,6 +221,17 @@ At 58% utilisation the core is (13,000 + 26,780) / 0.58 = 68,600 um\ :sup:`2`, w
 as a 2:3 rectangle is about 214 x 321 um. The outline is fixed from the synthesised
 area at the first placement, and the floorplan note gives its figures.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f3d0161, the first that reached GDS. At that point
+synthesis gives 118,645 cells of 16,417 um\ :sup:`2`, so at 58% the core is
+(16,417 + 26,779) / 0.58 = 74,476 um\ :sup:`2`. As a 2:3 rectangle on the row and
+site grid it is 224.21 x 336.15 um, and the die is 228.54 x 340.65 um
+(77,852 um\ :sup:`2`). These figures join the targets as the frozen outline. After
+the freeze an RTL change needs a reason from a report, a review or a failing test,
+and the commit that makes it states the reason.
+
 Power and IR drop
 -----------------
 
