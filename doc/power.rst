@@ -1,0 +1,116 @@
+Power and IR drop
+=================
+
+Urmia-CSE takes both supplies from the quadrant on its M9 straps. The
+quadrant's bumps sit over the block, and each rail is fed where its M9 straps
+pass under a bump pad of that rail. The block is flat, so the whole static drop
+limit of 3% a rail is its own. We plan for 2.5% (17.5 mV at the typical
+corner's 0.7 V) to keep a margin.
+
+Supply grid
+-----------
+
+``flow/pdn.tcl`` builds one grid over the core, and the floorplan note (section
+Power grid) gives every layer. The current from a bump takes this path:
+
+* M9 straps, 1.6 um wide, running north at 10.8 um for each net. VDD and VSS
+  alternate 5.4 um apart, and the straps are also the block's supply pins.
+* M8 straps of the same size running east, joined to every M9 strap of their
+  net by a via array.
+* Via stacks from M8 down to the M5 straps, which pass M7 as small pads, since
+  M7 carries no strap.
+* M5 and M6 straps at 5.4 um, the M5 straps running on over every memory to its
+  M4 supply pins, and the M1 and M2 rails on every row.
+
+Bumps and feed points
+---------------------
+
+We take the quadrant's bumps as 16 um square pads, 50 um apart for each rail.
+Where the bump array falls on the block is not known yet, so we tie it to the
+die's lower left corner:
+
+* VDD pads are centred at (25 + 50i, 25 + 50j) um.
+* VSS pads are centred at (50 + 50i, 50 + 50j) um, half a pitch off in both
+  axes, so the two rails form a checkerboard and the nearest pads of opposite
+  rails are 35.4 um apart on the diagonal.
+* A pad that overhangs the die edge is left out, which is the pessimistic
+  choice for the outer rows and columns.
+
+For each pad we place a feed point on every M9 strap of its net whose whole
+width lies under the pad, at the pad's centre row. A pad spans 14.4 um of strap
+centres against a strap pitch of 10.8 um, so each pad covers one or two straps
+of its net. The generator fails when a pad covers none, which only happens
+where straps are missing. The single-point variant keeps one point a pad, on
+the strap nearest the pad centre (the western one on a tie). This is the case
+that finding R15 of the design review estimated at 2.7%.
+
+From the placed DEF of the previous layout (die 233.05 x 347.41 um) the
+generator gives:
+
+====  ====  ==========  =============
+Rail  Pads  Pad points  Single points
+====  ====  ==========  =============
+VDD   35    42          35
+VSS   24    30          24
+====  ====  ==========  =============
+
+Each of these points was checked once against the M9 wires of its net as
+OpenROAD reads the same DEF, and all of them lie on one.
+
+The committed points must be generated again from the final DEF before the IR
+runs. The straps follow the core, but the pads follow the die, and a die of
+another size loses or gains an outer column or row of pads. ``make
+power-sources`` reads ``6_final.def`` from the flow's results (``POWER_DEF``
+overrides it), writes ``signoff/urmia_cse.power.toml`` and the ``[power]``
+table at the end of ``signoff/urmia_cse.single.toml``, and validates both
+configurations. ``make power-self-test`` runs the generator on the placed DEF
+and then on a copy without the VSS straps on M9, where it must fail.
+
+Sign-off configurations
+-----------------------
+
+The main configuration includes the pad points. The second configuration,
+``signoff/urmia_cse.single.toml`` (``urmia_cse-single``), has the same limits,
+design, files, modes, macros and scan hold, with one point a pad. Only its ir
+check is meant to be run, and every other check belongs to the main
+configuration::
+
+    signoff run signoff/urmia_cse.single.toml --only ir --out build/signoff/single
+
+Its copied tables must follow the main configuration when that changes. Both
+runs take sign-off's defaults for power: the ``func`` mode, the typical corner
+and the bench's ``+test=workload`` run, which is the sustained workload at two
+descriptors per cycle.
+
+Memory power
+------------
+
+For IR the specification gives a fixed power for each macro, which sign-off
+adds to every instance (``macro_mw`` in the limits). The counts are those of
+the placed DEF. The macros have a typical Liberty view only, so any macro
+figure from the power run is an estimate.
+
+==================  ===============================  =====  =======  ========  ============
+Macro               Memory                           Count  mW each  mW total  Power run
+==================  ===============================  =====  =======  ========  ============
+fakeram_256x128     prefetch buffer                  16     3.0      48.0      not run yet
+fakeregfile_128x64  reorder buffer, counter store    12     1.5      18.0      not run yet
+fakeregfile_64x64   queue state, page-request table  4      0.8      3.2       not run yet
+All                                                  32              69.2      not run yet
+==================  ===============================  =====  =======  ========  ============
+
+Results
+-------
+
+Neither IR run has been made, because there is no routed database yet. The
+limit is 3% on each rail and the plan is 2.5%.
+
+=============  ===========================  ==========  ===========  ===========
+Run            Configuration                Power (mW)  VDD drop     VSS drop
+=============  ===========================  ==========  ===========  ===========
+Pad points     ``urmia_cse.toml``           not run     not run yet  not run yet
+Single points  ``urmia_cse.single.toml``    not run     not run yet  not run yet
+=============  ===========================  ==========  ===========  ===========
+
+VSS has fewer pads than VDD on this die (24 against 35), so we expect it to
+show the larger drop.
