@@ -116,6 +116,38 @@ report_checks -path_delay min -digits 1
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 report_worst_slack -max -digits 1
+
+# CLOCK GATE SKEW
+# A gate's enable is timed to the gate's own clock pin, which the tree sets
+# about 200 ps ahead of the registers behind it. A gate whose enable still
+# misses after repair gets up to four buffers in front of its clock pin, about
+# 15 ps each at the slow corner, which move the gate and its registers later
+# together. The registers' own paths then go through repair again. The lane's
+# command and port gates need it most, because their enables follow cmd_ready.
+set skewed 0
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+    set slack [get_property [get_pins -of_objects $gate -filter "lib_pin_name == ENA"] slack_max]
+    if {$slack eq "" || $slack >= 0} {
+        continue
+    }
+    set stages [expr {min(4, int(ceil(-$slack / 15.0)))}]
+    set inst [$block findInst [get_full_name $gate]]
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $clock_net -load_pins $clock_pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name gate_skew_$skewed -net_name gate_skew_$skewed
+        incr skewed
+    }
+    puts [format "Clock gate %s: enable slack %.1f ps, %d buffers before its clock pin" [get_full_name $gate] $slack $stages]
+}
+if {$skewed > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup
+    report_worst_slack -max -digits 1
+}
 unset_case_analysis [get_ports scan_en]
 
 # HOLD REPAIR
