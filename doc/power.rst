@@ -44,27 +44,24 @@ where straps are missing. The single-point variant keeps one point a pad, on
 the strap nearest the pad centre (the western one on a tie). This is the case
 that finding R15 of the design review estimated at 2.7%.
 
-From the placed DEF of the previous layout (die 233.05 x 347.41 um) the
+From the final DEF of ``runs/route-lanes2.rst`` (die 228.54 x 340.65 um) the
 generator gives:
 
 ====  ====  ==========  =============
 Rail  Pads  Pad points  Single points
 ====  ====  ==========  =============
-VDD   35    42          35
+VDD   28    35          28
 VSS   24    30          24
 ====  ====  ==========  =============
 
-Each of these points was checked once against the M9 wires of its net as
-OpenROAD reads the same DEF, and all of them lie on one.
-
-The committed points must be generated again from the final DEF before the IR
-runs. The straps follow the core, but the pads follow the die, and a die of
-another size loses or gains an outer column or row of pads. ``make
-power-sources`` reads ``6_final.def`` from the flow's results (``POWER_DEF``
-overrides it), writes ``signoff/urmia_cse.power.toml`` and the ``[power]``
-table at the end of ``signoff/urmia_cse.single.toml``, and validates both
-configurations. ``make power-self-test`` runs the generator on the placed DEF
-and then on a copy without the VSS straps on M9, where it must fail.
+``make power-sources`` reads ``6_final.def`` from the flow's results
+(``POWER_DEF`` overrides it), writes ``signoff/urmia_cse.power.toml`` and the
+``[power]`` table at the end of ``signoff/urmia_cse.single.toml``, and
+validates both configurations. The straps follow the core, but the pads
+follow the die, so a die of another size loses or gains an outer column or
+row of pads, and the points must be generated again. ``make power-self-test``
+runs the generator on the placed DEF and then on a copy without the VSS
+straps on M9, where it must fail.
 
 Sign-off configurations
 -----------------------
@@ -87,7 +84,7 @@ Memory power
 
 For IR the specification gives a fixed power for each macro, which sign-off
 adds to every instance (``macro_mw`` in the limits). The counts are those of
-the placed DEF. The macros have a typical Liberty view only, so any macro
+the final DEF. The macros have a typical Liberty view only, so any macro
 figure from the power run is an estimate.
 
 ==================  ===============================  =====  =======  ========  ============
@@ -112,5 +109,5 @@ Pad points     ``urmia_cse.toml``           not run     not run yet  not run yet
 Single points  ``urmia_cse.single.toml``    not run     not run yet  not run yet
 =============  ===========================  ==========  ===========  ===========
 
-VSS has fewer pads than VDD on this die (24 against 35), so we expect it to
+VSS has fewer pads than VDD on this die (24 against 28), so we expect it to
 show the larger drop.

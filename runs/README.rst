@@ -25,6 +25,7 @@ Run                                      Stage         WNS     TNS         Hold 
 `timing-lanes2`_                         placement     -11.5   -25.5       not run  not run   not run  20,027
 `route-lanes2`_, global route            global route  -46.3   -81.4       +3.4     73        not run  not run
 `route-lanes2`_, final                   final         -18.9   -21.8       +0.9     73        0        21,424
+`route-lanes2`_, gate skew, final        final         +33.6   0           -0.5     67        0        21,790
 =======================================  ============  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst

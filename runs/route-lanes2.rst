@@ -2,7 +2,7 @@ route-lanes2
 ============
 
 The first pass to GDS at two lanes, on the RTL of commit f3d0161 and the
-flow of commit 9eff6bd. ``make final`` runs every stage from the synthesized
+flow of commit 79fa331. ``make final`` runs every stage from the synthesized
 netlist at eight threads in about seven minutes, detailed routing included.
 The figures are the stages' own reports at the slow corner, functional mode,
 with ``scan_en`` held at 0 from global routing on.
@@ -25,7 +25,8 @@ Global route                       Overflow      M6     WNS    Hold
 Read registers in the channels     5,042         4,403  -424   -60.4
 Stations before the scan order     453           401    -332   -10.9
 Side stations above the columns    71            68     +3.9   +4.4
-Final layout (commit 9eff6bd)      73            49     -46.3  +3.4
+Rows 0.48 um apart (9eff6bd)       73            49     -46.3  +3.4
+Gate skew (commit 79fa331)         67            not    +19.0  +1.9
 =================================  ============  =====  =====  =====
 
 The router stops with ``73 gcell edges exceed the adjusted capacity by 73
@@ -78,34 +79,47 @@ Memory latency, slow (ps)                359.5 to 580.3  326.4 to 495.8
 Worst clock slew, slow (ps)              309.1           99.5
 =======================================  ==============  ===================
 
-The second column's figures are on the final database with its extracted
-parasitics (``make clock-report``). The register skew covers every register,
+The second column's figures are on the final database of commit 9eff6bd
+with its extracted parasitics (``make clock-report``). The register skew covers every register,
 gated or not.
+
+Clock gate enables
+------------------
+
+With the flow of commit 9eff6bd the final report missed setup at two ends
+only, both clock gate enables of lane 0: the command gate by 18.9 ps and the
+port gate by 3.9 ps. Both enables follow ``cmd_ready``, whose budget leaves
+450 ps inside the block, and each gate's clock pin sits about 210 ps earlier
+in the tree than the registers it clocks. The registers behind them had
+485 ps (command to port register) and 103 ps (port register to the
+``cmd_data`` outputs) to spare. After the tree's setup repair, a gate whose
+enable still misses now gets up to four ``BUFx2`` before its clock pin, and
+setup repair runs again. The command and port gates of both lanes took three
+or four, from enable slacks of -38 to -71 ps after the first repair.
 
 Final database
 --------------
 
-==========================  ====================
-Figure                      Value
-==========================  ====================
-Synthesized cells           118,645
-Placed cells                144,247 and 10,791 taps
-Router markers              0
-Setup WNS, TNS (slow)       -18.9 ps, -21.8 ps
-Hold (fast)                 +0.9 ps
-SLVT share                  9.1%
-Cells and memories / core   64.0%
-Scan chains                 16, 25,091 flops, flush passes
-Equivalence with the RTL    passes (57 s)
-==========================  ====================
+==========================  ==================  ====================
+Figure                      Commit 9eff6bd      Commit 79fa331
+==========================  ==================  ====================
+Synthesized cells           118,645             118,645
+Placed cells                144,247             144,247
+Hold cells after the tree   9,490               13,211
+Router markers              0                   0 after one rip-up
+Setup WNS (slow)            -18.9 ps            +33.6 ps
+Setup TNS (slow)            -21.8 ps            0
+Hold (fast)                 +0.9 ps             -0.5 ps
+==========================  ==================  ====================
 
-The worst setup path runs from ``cmd_ready[0]`` to the enable of lane 0's
-command port clock gate. The input arrives 450 ps after the clock edge, as
-its budget says, and the gate's clock pin sits about 210 ps earlier in the tree
-than the registers it clocks.
+The worst hold end of the last row is a bank-row station bit into a write
+pin of bank 7, which misses the memory's 50 ps hold time by 0.5 ps on the
+extracted routes. The stages' hold repair works on estimated wires.
 
 Not checked here: sign-off's own timing, DRC and LVS (see the sign-off
-record), and the shift mode's timing after routing. The tool's lines are in
+record), and the shift mode's timing after routing. The SLVT share, the
+utilisation, the scan flush, the clock figures and the equivalence of the
+routed netlist are in the sign-off record of the same layout. The tool's lines are in
 ``tools/logs/route-lanes2.txt``.
 
 .. _grt-lanes2: grt-lanes2.rst
