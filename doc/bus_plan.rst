@@ -205,7 +205,7 @@ positions above match the plan for them. The rest still differ:
 * The progress port registers and stations stand together in the lower spine
   east of the lanes (x = 140 to 192 um), from the south edge up to the top
   row, rather than the port registers at the pins and the stations below the
-  progress unit. Their segments have the least slack of all (48 and 67 ps).
+  progress unit. Their pin segment has the least slack of all (29 ps).
 * The page request register spreads from the top row to the north band
   (y = 197 to 315 um) rather than standing in the band.
 
@@ -237,8 +237,9 @@ largest distance from a driver to its farthest load on the segment.
 
 The figures below come from the final database of `route-lanes2`_, with
 the parasitics extracted from its detailed wires. Every segment keeps to its
-layers and has positive slack. The drain out of the reorder buffer has no
-repeater on its 199 um, which its 385 ps of slack allows.
+layers and has positive slack, the least 29 ps on the progress pins. The
+drain out of the reorder buffer has no repeater on its 199 um, which its
+381 ps of slack allows.
 
 .. list-table::
    :header-rows: 1
@@ -256,16 +257,16 @@ repeater on its 199 um, which its 385 ps of slack allows.
    * - AXI R
      - north pins to the R port register
      - 512
-     - 245.0
+     - 249.4
      - M5
-     - M4 25%, M5 75%, M6 0%, M7 0%
-     - 2,646
-     - 28
+     - M4 20%, M5 79%, M6 0%, M7 0%
+     - 2,330
+     - 27
      - pass
    * - Drain
      - reorder buffer to side station
      - 1,024
-     - 384.7
+     - 381.3
      - M4, M6
      - M4 46%, M5 18%, M6 33%, M7 3%
      - 0
@@ -274,25 +275,25 @@ repeater on its 199 um, which its 385 ps of slack allows.
    * - Drain
      - side station to bank-row station
      - 1,024
-     - 294.9
+     - 230.5
      - M5, M7
      - M4 7%, M5 53%, M6 3%, M7 36%
-     - 1,586
+     - 1,601
      - 115
      - pass
    * - Drain
      - bank-row station to the SRAM write pins
      - 2,048
-     - 142.2
+     - 165.6
      - M5, M7
-     - M4 5%, M5 38%, M6 17%, M7 39%
-     - 4,485
-     - 172
+     - M4 5%, M5 36%, M6 18%, M7 42%
+     - 4,248
+     - 173
      - pass
    * - Bank read
      - SRAM read pins to bank read register
      - 1,920
-     - 526.6
+     - 528.7
      - M4
      - M4 100%, M5 0%
      - 477
@@ -301,63 +302,63 @@ repeater on its 199 um, which its 385 ps of slack allows.
    * - Bank read
      - bank read register to lane queue
      - 3,840
-     - 118.1
+     - 126.2
      - M5, M6
-     - M4 24%, M5 25%, M6 33%, M7 17%
-     - 5,217
+     - M4 23%, M5 25%, M6 33%, M7 18%
+     - 5,169
      - 133
      - pass
    * - Command
      - lane to command and port registers
      - 1,012
-     - 201.8
+     - 136.5
      - M4, M5
-     - M4 21%, M5 57%, M6 12%, M7 11%
-     - 1,352
+     - M4 24%, M5 52%, M6 12%, M7 12%
+     - 4,927
      - 104
      - pass
    * - Command
      - port register to south pins
      - 512
-     - 106.9
+     - 54.5
      - M5, M7
-     - M4 16%, M5 50%, M6 4%, M7 31%
-     - 1,012
-     - 140
+     - M4 15%, M5 36%, M6 3%, M7 45%
+     - 1,013
+     - 137
      - pass
    * - Progress
      - south pins to port register
      - 380
-     - 48.3
+     - 29.2
      - M5, M7
-     - M4 15%, M5 42%, M6 8%, M7 35%
-     - 1,063
+     - M4 15%, M5 38%, M6 8%, M7 39%
+     - 1,041
      - 123
      - pass
    * - Progress
      - port register to station and the progress unit
      - 428
-     - 67.2
+     - 102.2
      - M5, M7
-     - M4 36%, M5 41%, M6 12%, M7 11%
+     - M4 33%, M5 39%, M6 14%, M7 15%
      - 702
      - 117
      - pass
    * - Page request
      - fault unit to request register
      - 143
-     - 106.8
+     - 140.6
      - M6, M7
-     - M4 24%, M5 22%, M6 25%, M7 29%
-     - 484
-     - 111
+     - M4 23%, M5 21%, M6 26%, M7 30%
+     - 469
+     - 110
      - pass
    * - Page request
      - request register to east pins
      - 128
-     - 129.3
+     - 105.7
      - M4, M6
-     - M4 64%, M5 11%, M6 25%, M7 0%
+     - M4 65%, M5 9%, M6 23%, M7 3%
      - 158
      - 73
      - pass
