@@ -190,11 +190,14 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
 # The step repairs setup and hold on the global routes. A route with overflow
 # still ends with its reports, and the target fails on any overflow, which must
 # be gone before detailed routing starts. The router may take 100 rounds, since
-# at 30 it was still clearing a few tracks a round.
+# at 30 it was still clearing a few tracks a round. Hold is repaired here to
+# 5 ps over the estimate, because the extracted routes read up to 0.5 ps short
+# of it at a memory input after detailed routing.
 GLOBAL_ROUTE_SETTINGS = \
 	PRE_GLOBAL_ROUTE_TCL=$(FLOW_MAKE_DIR)/grt_layers.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW_MAKE_DIR)/grt_report.tcl \
-	GLOBAL_ROUTE_ARGS='-congestion_iterations 100 -allow_congestion -verbose'
+	GLOBAL_ROUTE_ARGS='-congestion_iterations 100 -allow_congestion -verbose' \
+	HOLD_SLACK_MARGIN=5
 
 grt: $(FLOW_REPORTS)/5_1_grt_clean
 
