@@ -205,7 +205,7 @@ positions above match the plan for them. The rest still differ:
 * The progress port registers and stations stand together in the lower spine
   east of the lanes (x = 140 to 192 um), from the south edge up to the top
   row, rather than the port registers at the pins and the stations below the
-  progress unit. Their pin segment has the least slack of all (29 ps).
+  progress unit. Their pin segment has the least slack of all (36 ps).
 * The page request register spreads from the top row to the north band
   (y = 197 to 315 um) rather than standing in the band.
 
@@ -237,9 +237,9 @@ largest distance from a driver to its farthest load on the segment.
 
 The figures below come from the final database of `route-lanes2`_, with
 the parasitics extracted from its detailed wires. Every segment keeps to its
-layers and has positive slack, the least 29 ps on the progress pins. The
+layers and has positive slack, the least 36 ps on the progress pins. The
 drain out of the reorder buffer has no repeater on its 199 um, which its
-381 ps of slack allows.
+378 ps of slack allows.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +257,7 @@ drain out of the reorder buffer has no repeater on its 199 um, which its
    * - AXI R
      - north pins to the R port register
      - 512
-     - 249.4
+     - 250.1
      - M5
      - M4 20%, M5 79%, M6 0%, M7 0%
      - 2,330
@@ -266,100 +266,100 @@ drain out of the reorder buffer has no repeater on its 199 um, which its
    * - Drain
      - reorder buffer to side station
      - 1,024
-     - 381.3
+     - 378.0
      - M4, M6
-     - M4 46%, M5 18%, M6 33%, M7 3%
+     - M4 46%, M5 18%, M6 32%, M7 4%
      - 0
      - 199
      - pass
    * - Drain
      - side station to bank-row station
      - 1,024
-     - 230.5
+     - 242.6
      - M5, M7
-     - M4 7%, M5 53%, M6 3%, M7 36%
-     - 1,601
+     - M4 7%, M5 53%, M6 4%, M7 36%
+     - 1,619
      - 115
      - pass
    * - Drain
      - bank-row station to the SRAM write pins
      - 2,048
-     - 165.6
+     - 151.7
      - M5, M7
      - M4 5%, M5 36%, M6 18%, M7 42%
-     - 4,248
+     - 4,290
      - 173
      - pass
    * - Bank read
      - SRAM read pins to bank read register
      - 1,920
-     - 528.7
+     - 528.3
      - M4
-     - M4 100%, M5 0%
-     - 477
+     - M4 100%, M5 0%, M6 0%
+     - 478
      - 9
      - pass
    * - Bank read
      - bank read register to lane queue
      - 3,840
-     - 126.2
+     - 128.8
      - M5, M6
-     - M4 23%, M5 25%, M6 33%, M7 18%
+     - M4 23%, M5 25%, M6 34%, M7 18%
      - 5,169
      - 133
      - pass
    * - Command
      - lane to command and port registers
      - 1,012
-     - 136.5
+     - 133.3
      - M4, M5
      - M4 24%, M5 52%, M6 12%, M7 12%
-     - 4,927
+     - 4,960
      - 104
      - pass
    * - Command
      - port register to south pins
      - 512
-     - 54.5
+     - 51.9
      - M5, M7
-     - M4 15%, M5 36%, M6 3%, M7 45%
+     - M4 15%, M5 40%, M6 3%, M7 41%
      - 1,013
      - 137
      - pass
    * - Progress
      - south pins to port register
      - 380
-     - 29.2
+     - 35.6
      - M5, M7
-     - M4 15%, M5 38%, M6 8%, M7 39%
-     - 1,041
+     - M4 15%, M5 39%, M6 8%, M7 37%
+     - 1,030
      - 123
      - pass
    * - Progress
      - port register to station and the progress unit
      - 428
-     - 102.2
+     - 108.4
      - M5, M7
-     - M4 33%, M5 39%, M6 14%, M7 15%
+     - M4 34%, M5 39%, M6 13%, M7 14%
      - 702
      - 117
      - pass
    * - Page request
      - fault unit to request register
      - 143
-     - 140.6
+     - 141.7
      - M6, M7
-     - M4 23%, M5 21%, M6 26%, M7 30%
+     - M4 23%, M5 22%, M6 26%, M7 29%
      - 469
      - 110
      - pass
    * - Page request
      - request register to east pins
      - 128
-     - 105.7
+     - 126.7
      - M4, M6
-     - M4 65%, M5 9%, M6 23%, M7 3%
-     - 158
+     - M4 67%, M5 8%, M6 23%, M7 2%
+     - 159
      - 73
      - pass
 

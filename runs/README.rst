@@ -26,6 +26,7 @@ Run                                      Stage         WNS     TNS         Hold 
 `route-lanes2`_, global route            global route  -46.3   -81.4       +3.4     73        not run  not run
 `route-lanes2`_, final                   final         -18.9   -21.8       +0.9     73        0        21,424
 `route-lanes2`_, gate skew, final        final         +33.6   0           -0.5     67        0        21,790
+`route-lanes2`_, hold margin, final      final         +25.9   0           +6.1     63        0        21,802
 =======================================  ============  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst

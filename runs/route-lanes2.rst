@@ -2,7 +2,7 @@ route-lanes2
 ============
 
 The first pass to GDS at two lanes, on the RTL of commit f3d0161 and the
-flow of commit 79fa331. ``make final`` runs every stage from the synthesized
+flow of commit d059189. ``make final`` runs every stage from the synthesized
 netlist at eight threads in about seven minutes, detailed routing included.
 The figures are the stages' own reports at the slow corner, functional mode,
 with ``scan_en`` held at 0 from global routing on.
@@ -26,10 +26,11 @@ Read registers in the channels     5,042         4,403  -424   -60.4
 Stations before the scan order     453           401    -332   -10.9
 Side stations above the columns    71            68     +3.9   +4.4
 Rows 0.48 um apart (9eff6bd)       73            49     -46.3  +3.4
-Gate skew (commit 79fa331)         67            not    +19.0  +1.9
+Gate skew (79fa331)                67            50     +19.0  +1.9
+Hold margin 5 ps (d059189)         63            46     +16.6  +7.6
 =================================  ============  =====  =====  =====
 
-The router stops with ``73 gcell edges exceed the adjusted capacity by 73
+The router stops with ``63 gcell edges exceed the adjusted capacity by 63
 tracks; all have free tracks``. The last overflow lies one to three tracks
 deep along the column edges on M6 and by the keep-out's north-west corner
 on M2 and M4. Detailed routing was started on it, although the plan asks for
@@ -100,21 +101,27 @@ or four, from enable slacks of -38 to -71 ps after the first repair.
 Final database
 --------------
 
-==========================  ==================  ====================
-Figure                      Commit 9eff6bd      Commit 79fa331
-==========================  ==================  ====================
-Synthesized cells           118,645             118,645
-Placed cells                144,247             144,247
-Hold cells after the tree   9,490               13,211
-Router markers              0                   0 after one rip-up
-Setup WNS (slow)            -18.9 ps            +33.6 ps
-Setup TNS (slow)            -21.8 ps            0
-Hold (fast)                 +0.9 ps             -0.5 ps
-==========================  ==================  ====================
+After the clock gate step the final report read hold -0.5 ps at one memory
+write pin, a bank-row station bit into bank 7, on the extracted routes, where
+global route had left +1.9 ps on its estimate. Global route now repairs hold
+to 5 ps over the estimate (3,817 hold buffers there).
 
-The worst hold end of the last row is a bank-row station bit into a write
-pin of bank 7, which misses the memory's 50 ps hold time by 0.5 ps on the
-extracted routes. The stages' hold repair works on estimated wires.
+==========================  ==================  ==================  ==================
+Figure                      Commit 9eff6bd      Gate skew 79fa331   Hold margin 5 ps
+==========================  ==================  ==================  ==================
+Synthesized cells           118,645             118,645             118,645
+Placed cells                144,247             144,247             144,247
+Hold cells after the tree   9,490               13,211              13,211
+Router markers              0                   0 after one rip-up  0
+Setup WNS (slow)            -18.9 ps            +33.6 ps            +25.9 ps
+Setup TNS (slow)            -21.8 ps            0                   0
+Hold (fast)                 +0.9 ps             -0.5 ps             +6.1 ps
+==========================  ==================  ==================  ==================
+
+The buffers before the gates' clock pins make the clock gate step a use of
+skew: on the last database the registers' latency at the slow corner spans
+431.5 to 561.5 ps (130.0 ps), the lanes' command and port registers being
+the late ones, where the first tree spread them over 58.6 ps.
 
 Not checked here: sign-off's own timing, DRC and LVS (see the sign-off
 record), and the shift mode's timing after routing. The SLVT share, the
