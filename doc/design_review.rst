@@ -173,7 +173,17 @@ test plan) or the flow run that covers it.
      - ``faults`` with a fast translation agent
 
 Every testbench run named above passes on the RTL. The trial placements of R13
-are in the runs table, with the hold cells counted after a first clock tree. The
-checks of R12 (routed bus lengths and slack per segment) and R15 (IR drop) need a
-routed database and have not been run, and the lower-spine area report of R14 has
-not been written yet. The lockstep figures of R1 fall short of 2.0 and stay open.
+are in the runs table, with the hold cells counted after a first clock tree. On
+the final database of ``runs/route-lanes2.rst``:
+
+* R12: the bus plan check finds every segment on its layers, none across the
+  keep-out on M1 to M5, and the page request's two segments with 142 and 127 ps
+  of slack (``make target-bus-plan``).
+* R14: the lower spine holds cells on 52.9% of its free area after placement
+  and 56.4% at the end, and the top-row spine 52.2% and 53.4%
+  (``make target-spine``). Legalisation after the main global placement moved
+  cells 0.3 um on average and 18.3 um at most.
+* R15: the IR results with pad points and with single points are in the power
+  note (``doc/power.rst``).
+
+The lockstep figures of R1 fall short of 2.0 and stay open.

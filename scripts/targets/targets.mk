@@ -27,11 +27,11 @@ status=$$?; grep -E '^(PASS|FAIL|REPORT) ' $(1); [ $$status -ne 0 ] && grep -qE 
 endef
 
 .PHONY: targets target-slvt target-utilisation target-latency target-restart-select \
-	target-restart-timing target-bus-plan targets-self-test
+	target-restart-timing target-bus-plan target-spine targets-self-test
 
 targets:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k target-slvt target-utilisation target-latency \
-		target-restart-select target-restart-timing target-bus-plan
+		target-restart-select target-restart-timing target-bus-plan target-spine
 
 # SLVT SHARE
 target-slvt:
@@ -72,6 +72,17 @@ target-restart-timing:
 	CHECK_BUILD=$(TARGETS_BUILD) \
 	$(CHECK_PNR_COMMAND) $(TARGETS_SCRIPTS)/restart_select_timing.tcl > $(TARGETS_BUILD)/restart_select_timing.log 2>&1; \
 	$(call check_log,$(TARGETS_BUILD)/restart_select_timing.log,restart_select_setup)
+
+# SPINE DENSITY
+# Review finding R14 asks for the cell area of the lower spine against the top
+# row's, on the placed and the final database.
+target-spine:
+	mkdir -p $(TARGETS_BUILD)
+	for db in $(PLACED_DB) $(FINAL_DB); do \
+		LAYOUT_DB=$$db $(CHECK_PNR_COMMAND) $(TARGETS_SCRIPTS)/spine_area.tcl > $(TARGETS_BUILD)/spine.log 2>&1; \
+		status=$$?; grep -E '^(REPORT|FAIL) ' $(TARGETS_BUILD)/spine.log; \
+		[ $$status -eq 0 ] && [ $$(grep -c '^REPORT ' $(TARGETS_BUILD)/spine.log) -eq 2 ] || exit 1; \
+	done
 
 # BUS PLAN
 target-bus-plan:
@@ -128,4 +139,7 @@ targets-self-test:
 	$(CHECK_PNR_COMMAND) $(TARGETS_SCRIPTS)/bus_segments.tcl > $(SELF_TEST_BUILD)/bus_keepout.log 2>&1; \
 	$(call check_fails,$(SELF_TEST_BUILD)/bus_keepout.log,axi_r_pins .* [1-9][0-9]* crossings)
 	rm -f $(SELF_TEST_BUILD)/wide_keepout.odb
+	! LAYOUT_DB=$(SELF_TEST_BUILD)/missing.odb $(CHECK_PNR_COMMAND) $(TARGETS_SCRIPTS)/spine_area.tcl \
+		> $(SELF_TEST_BUILD)/spine.log 2>&1
+	! grep -q '^REPORT ' $(SELF_TEST_BUILD)/spine.log
 	@echo "targets-self-test: every check failed on its bad input"
