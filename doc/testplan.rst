@@ -624,87 +624,10 @@ ports, so 25 of 30 is the most this draw allows.
 Status on the current RTL
 -------------------------
 
-Every run passes in the four-state simulator and fails in the two-state one,
-with the same stimulus at the ports in both (compared edge by edge on the APB
-port around the first doorbell). Times are wall clock for one run with one
-thread, the four-state ones including compilation. The twelve two-state runs
-took 23 s together, but they stop early. The four-state runs simulate 183,000
-``clk`` cycles in all, and at the two-state speed seen here (about 10,000
-cycles a second) that would take about 20 s, inside the 40 s that sign-off
-allows. That estimate is not yet checked.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Four-state
-     - Two-state
-     - First failure in the two-state simulator
-   * - ``workload``
-     - pass, 5.5 s
-     - fail, 5.0 s
-     - 59.1 us, queue 0 not finished after 40,000 cycles, no AR at all
-   * - ``lockstep``
-     - pass, 4.8 s
-     - fail, 3.9 s
-     - 45.8 us, queue 0 not finished after 40,000 cycles, no AR at all
-   * - ``single_queue``
-     - pass, 2.8 s
-     - fail, 3.1 s
-     - 42.7 us, queue 5 not finished after 40,000 cycles, no AR at all
-   * - ``faults``
-     - pass, 3.4 s
-     - fail, 0.3 s
-     - 3.31 us, queue 1 not finished after 3,000 cycles, no AR at all
-   * - ``half_beat``
-     - pass, 1.3 s
-     - fail, 0.2 s
-     - 3.31 us, no read of queue 6 within 3,000 cycles
-   * - ``resets``
-     - pass, 2.8 s
-     - fail, 0.5 s
-     - 6.26 us, no command on port 0 within 3,000 cycles
-   * - ``reenable``
-     - pass, 2.0 s
-     - fail, 0.3 s
-     - 4.06 us, no command of queue 32 within 3,000 cycles
-   * - ``rings``
-     - pass, 3.1 s
-     - fail, 1.1 s
-     - 22.1 us, ring of queue 40 never had room for more
-   * - ``errors``
-     - pass, 1.6 s
-     - fail, 0.1 s
-     - 0.81 us, a doorbell into an empty FIFO took 5 ``pclk`` cycles, not 2
-   * - ``random`` 1 to 3
-     - pass, 3.6 to 4.1 s
-     - fail, 2.3 to 3.2 s
-     - 42.2 to 42.3 us, queues not finished after 30,000 cycles, no AR at all
-
-All two-state failures have one cause, seen at the ports in ``errors`` (with
-the simulator's stop at the first error lifted). A doorbell write completes
-after 5 ``pclk`` cycles like a handshake access, ``QUEUE_INDEX`` stays 0 where
-7 were posted, and a doorbell past the ring size leaves the queue without
-error 4. These break three rules of the interface specification: a doorbell
-completes in its first access cycle (APB port), raises ``P`` by its count and
-overflows with code 4 (Doorbells). With ``P`` never raised the engine never
-reads, and every other run stops at its first wait for a command. The
-two-state runs fail the same way from zeros and from random initial values,
-and the four-state simulator passes ``errors`` when it too starts from two
-states, so the difference lies in how the two simulators evaluate the RTL and
-not in its initial state or in the bench.
-
-The four-state figures are 1.999 descriptors per cycle in ``workload`` with
-2.0 ``pclk`` cycles per doorbell, 1.992 for twelve queues in lockstep, 0.194
-for the single queue, and 1.733 and 1.996 for eight queues in lockstep with a
-turnaround of 18 and 6 cycles. Eight queues with a turnaround of 18 reach the
-same 1.73 in a trial run with their doorbells posted in turn instead of in
-lockstep, so that shortfall comes from the commands in flight per queue and
-not from bank conflicts. It means that each of a queue's eight places in
-flight is held about 37 cycles from pick to reuse, against the
-specification's estimate of 30 cycles from pick to DONE. The allocation
-trials place the allocation for descriptor 8 six cycles after the DONE that
-frees its place.
+On the frozen RTL of commit f3d0161 all twelve runs pass in the two-state
+simulator that sign-off uses and in the four-state one. Sign-off's bench check
+passes, with the bench simulating for 27.4 s of the 40 s that it allows. The
+coverage, reset check and mutant figures are in the sections above.
 
 Readings and limits
 -------------------

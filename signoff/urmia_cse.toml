@@ -107,3 +107,29 @@ reason = "a page response carries only the queue and the success flag, and bits 
 what = "unread_input"
 names = ["prog_data[95]", "prog_data[94]", "prog_data[93]", "prog_data[191]", "prog_data[190]", "prog_data[189]", "prog_data[287]", "prog_data[286]", "prog_data[285]", "prog_data[383]", "prog_data[382]", "prog_data[381]"]
 reason = "bits 95 to 93 of each progress report are ignored by the report layout"
+
+# Toggles, Gray pointers and the joint reset's flags each pass two stages.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_doorbell_fifo.read_gray", "u_regs.u_doorbell_fifo.write_gray", "u_regs.u_handshake.answer_toggle", "u_regs.u_handshake.request_toggle", "u_regs.u_reset.ack_apb", "u_regs.u_reset.apb_hold", "u_regs.u_reset.core_flag", "u_regs.u_reset.joint_hold"]
+reason = "Gray pointers of the doorbell FIFO, the handshake's request and answer toggles, and the joint reset's flags, each through a two-stage synchroniser"
+
+# Held data is read only after the toggle or pointer that covers it has
+# passed its synchroniser, and it stays stable until the other side answers.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_handshake.reply_held"]
+to = ["u_regs.u_handshake.request_reply"]
+reason = "the reply data is held until the answer toggle, synchronised into pclk, lets the APB side take it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_handshake.request_held"]
+to = ["u_regs.access_data", "u_regs.access_word", "u_regs.access_write", "u_regs.lookup_queue"]
+reason = "the request data is held until the request toggle, synchronised into clk, lets the core take it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_doorbell_fifo.entries"]
+to = ["u_regs.doorbell_count", "u_regs.doorbell_queue"]
+reason = "a FIFO entry is read only once the write pointer, Gray coded and synchronised into clk, shows it written"
