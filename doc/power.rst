@@ -87,27 +87,51 @@ adds to every instance (``macro_mw`` in the limits). The counts are those of
 the final DEF. The macros have a typical Liberty view only, so any macro
 figure from the power run is an estimate.
 
-==================  ===============================  =====  =======  ========  ============
-Macro               Memory                           Count  mW each  mW total  Power run
-==================  ===============================  =====  =======  ========  ============
-fakeram_256x128     prefetch buffer                  16     3.0      48.0      not run yet
-fakeregfile_128x64  reorder buffer, counter store    12     1.5      18.0      not run yet
-fakeregfile_64x64   queue state, page-request table  4      0.8      3.2       not run yet
-All                                                  32              69.2      not run yet
-==================  ===============================  =====  =======  ========  ============
+==================  ===============================  =====  =======  ========  =================
+Macro               Memory                           Count  mW each  mW total  Power run (each)
+==================  ===============================  =====  =======  ========  =================
+fakeram_256x128     prefetch buffer                  16     3.0      48.0      3.13
+fakeregfile_128x64  reorder buffer, counter store    12     1.5      18.0      6.26
+fakeregfile_64x64   queue state, page-request table  4      0.8      3.2       6.11
+All                                                  32              69.2      149.6 in all
+==================  ===============================  =====  =======  ========  =================
+
+The last column is sign-off's power run on the sustained workload at the
+typical corner (``runs/signoff-lanes2.rst``), from its table of instances. It
+adds the specification's figure to what each macro's Liberty view states,
+and the regfiles' views state about 4.7 to 5.3 mW of internal power of their
+own at this activity, so their figures are well above the specification's.
+Both are estimates, since the views are typical only and not characterised.
 
 Results
 -------
 
-Neither IR run has been made, because there is no routed database yet. The
-limit is 3% on each rail and the plan is 2.5%.
+Sign-off's power run on the sustained workload at the typical corner, with
+extracted parasitics, gives 201.4 mW: 176.7 mW internal, 20.3 mW switching and
+4.4 mW leakage, 149.6 mW of it in the memories. Over the core of
+0.0754 mm\ :sup:`2` that is 2.7 W/mm\ :sup:`2`, well above the 1.65 to
+1.8 W/mm\ :sup:`2` that the plan assumed (``runs/signoff-lanes2.rst``).
 
-=============  ===========================  ==========  ===========  ===========
-Run            Configuration                Power (mW)  VDD drop     VSS drop
-=============  ===========================  ==========  ===========  ===========
-Pad points     ``urmia_cse.toml``           not run     not run yet  not run yet
-Single points  ``urmia_cse.single.toml``    not run     not run yet  not run yet
-=============  ===========================  ==========  ===========  ===========
+=============  ===========================  ==========  ======================  ==================
+Run            Configuration                Power (mW)  VDD drop                VSS drop
+=============  ===========================  ==========  ======================  ==================
+Pad points     ``urmia_cse.toml``           201.4       10.86% worst (76.0 mV)  7.98% worst
+                                                        3.0% average            (55.9 mV)
+Single points  ``urmia_cse.single.toml``    not run     not run                 not run
+=============  ===========================  ==========  ======================  ==================
 
-VSS has fewer pads than VDD on this die (24 against 28), so we expect it to
-show the larger drop.
+The drop with the pad points misses the 3% limit by far. It is worst in the
+north band, over the reorder buffer and the page-request table (10.9% at the
+table, 7.8% to 10.5% from x = 100 to 228 um above y = 280 um), where the
+regfiles draw their current through their M4 pins from the M5 straps. Both the
+grid there and the memory power assumed for it need another look: the straps
+over the band and the stacks down from M8, and the regfiles' power, which their
+views give at four times the specification's figure. It is in
+``signoff/pending``.
+
+The worst point of both rails is the same, the page-request table at the
+east end of the band (222.2, 310.3 um).
+
+The single-point run of review finding R15 was not made. It needs the power
+run again in the second configuration, which did not fit in the time left
+after the first whole run.

@@ -6,8 +6,8 @@ ps at the slow corner in functional mode, with the scan enable held at 0 and
 wires estimated from the placement, or from the global routes once they
 exist. TNS sums every path group. Area is the standard cells' placed area,
 taps and memories apart. Hold, overflow and DRC wait for the clock tree and
-the router. DRC counts the router's markers, and the final row's overflow is
-that of its global route.
+the router. DRC counts the router's markers, or the deck's markers in sign-off's
+row, and a final row's overflow is that of its global route.
 
 =======================================  ============  ======  ==========  =======  ========  =======  ==========
 Run                                      Stage         WNS     TNS         Hold     Overflow  DRC      Area (um2)
@@ -27,6 +27,7 @@ Run                                      Stage         WNS     TNS         Hold 
 `route-lanes2`_, final                   final         -18.9   -21.8       +0.9     73        0        21,424
 `route-lanes2`_, gate skew, final        final         +33.6   0           -0.5     67        0        21,790
 `route-lanes2`_, hold margin, final      final         +25.9   0           +6.1     63        0        21,802
+`signoff-lanes2`_, same layout           sign-off      +25.0   0           +5.6     63        569      21,802
 =======================================  ============  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
@@ -40,3 +41,4 @@ Run                                      Stage         WNS     TNS         Hold 
 .. _timing-lanes2-aim: timing-lanes2-aim.rst
 .. _timing-lanes2: timing-lanes2.rst
 .. _route-lanes2: route-lanes2.rst
+.. _signoff-lanes2: signoff-lanes2.rst

@@ -22,15 +22,38 @@ that made it.
 | R beat to bank write | at most 6 cycles | 5 cycles | `make latency` |
 | Prefetch read to `cmd_valid` | at most 9 cycles | 7 cycles | `make latency` |
 | Restart select | one cycle, register to register | one register stage (26 of 26 result bits), setup slack +40.0 ps, no exception | `make targets` |
-| Core clock, SS and FF | setup and hold met at 1.11 GHz | flow's final report: setup +25.9 ps, hold +6.1 ps; sign-off: see below | `runs/route-lanes2.rst` |
+| Core clock, SS and FF | setup and hold met at 1.11 GHz | sign-off: setup +25.0 ps, hold +5.6 ps, both modes, every corner | `runs/signoff-lanes2.rst` |
 | Cells | about 80,000 | 118,645 synthesised, 144,247 placed, 155,512 final (taps and fill apart) | `runs/route-lanes2.rst`, `make targets` |
 | SLVT share | at most 35% | 13.5% | `make targets` |
 | Outline | 2:3 at 58% | core 224.21 x 336.15 um, die 228.54 x 340.65 um, 64.5% final | `doc/plan.rst`, section RTL freeze |
 | Routing | signals M1 to M7, no violation | 0 router markers; global route ends 63 tracks over its derated capacity | `runs/route-lanes2.rst` |
-| Static IR drop | at most 3% a rail | see below | sign-off `ir` |
-| Sign-off | SIGNOFF PASS | see below | `make signoff` |
+| Static IR drop | at most 3% a rail | VDD 10.86%, VSS 7.98% worst | `runs/signoff-lanes2.rst`, `doc/power.rst` |
+| Sign-off | SIGNOFF PASS | not passed: DRC (M6.W.2), IR drop and mutants open | `runs/signoff-lanes2.rst` |
 
-SIGN-OFF RESULTS
+### Sign-off
+
+The whole sign-off ran on the final database of `runs/route-lanes2.rst` and was
+finished in runs of single checks (see the first open item below). The record is
+`runs/signoff-lanes2.rst`.
+
+| Check | Result |
+|---|---|
+| Timing, both modes, SS, TT and FF, extracted, 5% OCV | pass: setup +25.0 ps (func, SS), hold +5.6 ps (FF); 36 of 36 items |
+| Slew, capacitance, fanout, clocks at the port registers | electrical 13 of 13, corners 11 of 11, parasitics 3 of 3 |
+| Equivalence and RTL checks | equiv 6 of 6, rtl 7 of 7 (`scan_en` at 0) |
+| Crossings | pass, 7 of 7, with the register block's synchronisers and held data listed |
+| Bench, coverage, gate-level simulation | bench 16 of 16, coverage 3 of 3, gatesim 24 of 24 |
+| Mutants | open: 23 of 30 over all modules (bar 26); control logic passes |
+| Placement, grid, macros, structure, size, design | all pass |
+| Routing | pass, 6 of 6: no router marker, open, short or wire outside the die |
+| LVS | pass, 7 of 7 (wiring traced to the cells' pins; the kit has no LVS deck) |
+| DRC | open: 569 markers of M6.W.2 (maximum vertical width of M6) at the M5 to M8 via stacks |
+| Power | pass, 4 of 4: 201.4 mW on the sustained workload at TT, 149.6 mW of it in memories |
+| Static IR drop | open: VDD 10.86% and VSS 7.98% worst, both at the page-request table, against 3% |
+| clocks, sdc, constrained, exceptions, levels, goals, faults, record | not finished: still running in the last run when the work stopped |
+
+Every miss is in `signoff/pending` with its figure and cause.
+
 
 ## What is closed and what is open
 
@@ -62,7 +85,37 @@ Closed, with the runs named above:
 
 Open, each in `signoff/pending` or below with its figure:
 
-OPEN ITEMS
+- Sign-off has not passed. The whole run was split: after 76 minutes the design
+  rule check had covered 23 of its 161 windows at two workers, so the run was stopped
+  and the checks it had not reported ran in two runs of their own with more workers
+  (`runs/signoff-lanes2.rst`). Every check has run on the same database, but not in
+  one run. `make signoff` runs it whole.
+- DRC: 569 markers of M6.W.2, the 640 nm maximum vertical width of M6, in the 161
+  windows that the deck checked. They sit at the via stacks from the M5 straps to the
+  1.6 um M8 straps, whose M6 pads take the M8 strap's height. Capping the rows of that
+  connection in `flow/pdn.tcl` is the fix; it needs the layout and sign-off again.
+- Static IR drop: 10.86% on VDD and 7.98% on VSS, both worst at the page-request
+  table, against 3%. The power run gives 201.4 mW (2.7 W/mm2 over the core, against
+  the 1.65 to 1.8 W/mm2 the plan assumed), with the regfiles at about four times the
+  specification's power by their own views. The single-point run of review finding
+  R15 was not made (`doc/power.rst`).
+- Mutants: sign-off's check catches 23 of 30 over all modules (76.7%, bar 85%); the
+  control-logic draw passes with 16 of 20. Six survivors cannot be seen at the ports
+  and four wait for sharper tests (`doc/testplan.rst`, section Mutants).
+- Global route ends 63 tracks over its derated capacity, on gcell edges that still
+  have free tracks, mostly one to three tracks on M6 along the memory columns'
+  edges. Detailed routing was started on it, although the plan asks for none, and
+  finished with no marker. The `grt` target still fails on it.
+- Review finding R1: twelve queues in lockstep reach 1.990 descriptors per cycle and
+  eight reach 1.757, short of 2.0.
+- Cell count: 118,645 synthesised cells against the 80,000 estimate, above the
+  roughly 110,000 that sign-off is said to fit here. The run did fit (22 GB at three
+  workers), but its design rule check alone needs about three hours at two workers.
+- Weaknesses found along the way: the scan flush runs without delays; the rtl check
+  rests 4 of 80,658 compare points on random simulation; the bench's message for a
+  command mismatch prints garbled text; the four-state reset check is one scenario
+  with one seed; the restart select's formal property (that the registered index is
+  the oldest) was not written, only its structure and timing are checked.
 
 ## Building and testing
 
