@@ -33,13 +33,13 @@ that made it.
 ### Sign-off
 
 The whole sign-off ran on the final database of `runs/route-lanes2.rst` and was
-finished in runs of single checks (see the first open item below). The record is
+finished in runs of single checks and groups (see the first open item below). The record is
 `runs/signoff-lanes2.rst`.
 
 | Check | Result |
 |---|---|
 | Timing, both modes, SS, TT and FF, extracted, 5% OCV | pass: setup +25.0 ps (func, SS), hold +5.6 ps (FF); 36 of 36 items |
-| Slew, capacitance, fanout, clocks at the port registers | electrical 13 of 13, corners 11 of 11, parasitics 3 of 3 |
+| Electrical, corner and parasitic checks | electrical 13 of 13, corners 11 of 11, parasitics 3 of 3 |
 | Equivalence and RTL checks | equiv 6 of 6, rtl 7 of 7 (`scan_en` at 0) |
 | Crossings | pass, 7 of 7, with the register block's synchronisers and held data listed |
 | Bench, coverage, gate-level simulation | bench 16 of 16, coverage 3 of 3, gatesim 24 of 24 |
