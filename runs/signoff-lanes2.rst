@@ -62,10 +62,10 @@ rebuilt        whole   not applicable   no rebuilt view is listed
 
 "whole" is the stopped run, "own" a run of that check alone, "rest" the run
 of the remaining checks (``--only gatesim,mutants,routing,power,ir,clocks,sdc,
-constrained,exceptions,levels,goals,faults,record -j 4``),. The rest run's timing audits of the functional and
-shift modes at SS had run for over 30 minutes when the work stopped, so its
-last eight checks have no verdict here. The drc check
-ran the deck on 161 of the die's 805 windows, and 95,105 markers of 13 rules
+constrained,exceptions,levels,goals,faults,record -j 4``). The rest run's
+timing audits of the functional and shift modes at SS had run for over 30
+minutes when the work stopped, so its last eight checks have no verdict here.
+The drc check ran the deck on 161 of the die's 805 windows, and 95,105 markers of 13 rules
 that stock blocks also break were not judged. Its one failing rule is the
 maximum vertical width of M6 (640 nm), broken at the via stacks that join the
 M5 straps to the M8 straps: each stack's M6 pad is as tall as the 1.6 um M8
