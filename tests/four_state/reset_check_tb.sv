@@ -59,49 +59,12 @@ module reset_check_tb;
   logic [383:0] prog_data = '0;
   logic [15:0]  scan_out;
 
+  // Every other port connects to the signal of its own name.
   urmia_cse dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .pclk           (pclk),
-    .presetn        (presetn),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
-    .scan_in        (16'h0000),
-    .scan_out       (scan_out),
-    .apb_psel       (apb_psel),
-    .apb_penable    (apb_penable),
-    .apb_pwrite     (apb_pwrite),
-    .apb_paddr      (apb_paddr),
-    .apb_pwdata     (apb_pwdata),
-    .apb_prdata     (apb_prdata),
-    .apb_pready     (apb_pready),
-    .apb_pslverr    (apb_pslverr),
-    .axi_arvalid    (axi_arvalid),
-    .axi_arready    (axi_arready),
-    .axi_araddr     (axi_araddr),
-    .axi_arid       (axi_arid),
-    .axi_arlen      (axi_arlen),
-    .axi_arsize     (axi_arsize),
-    .axi_arburst    (axi_arburst),
-    .axi_aruser     (axi_aruser),
-    .axi_rvalid     (axi_rvalid),
-    .axi_rready     (axi_rready),
-    .axi_rlast      (axi_rlast),
-    .axi_rdata      (axi_rdata),
-    .axi_rid        (axi_rid),
-    .axi_rresp      (axi_rresp),
-    .page_req_valid (page_req_valid),
-    .page_req_ready (page_req_ready),
-    .page_req_data  (page_req_data),
-    .page_rsp_valid (page_rsp_valid),
-    .page_rsp_ready (page_rsp_ready),
-    .page_rsp_data  (page_rsp_data),
-    .cmd_valid      (cmd_valid),
-    .cmd_ready      (cmd_ready),
-    .cmd_data       (cmd_data),
-    .prog_valid     (prog_valid),
-    .prog_ready     (prog_ready),
-    .prog_data      (prog_data)
+    .test_mode(1'b0),
+    .scan_en  (1'b0),
+    .scan_in  (16'h0000),
+    .*
   );
 
   // CONTROL OUTPUTS
