@@ -132,26 +132,35 @@ Ports                                                 Edge   Layer  Range (um)
 Power grid
 ----------
 
-=======  =========  ==============  ==========  =====================================
+=======  =========  ==============  ==========  ==========================================
 Layer    Direction  Width (um)      Pitch (um)  Role
-=======  =========  ==============  ==========  =====================================
+=======  =========  ==============  ==========  ==========================================
 M1, M2   east       0.018           0.54        rails on every row
-M5       north      0.12            5.4         straps, also over every memory
+M5       north      0.12            5.4         straps, also over every prefetch memory
+M5       north      0.12            1.08        six pairs over each regfile
 M6       east       0.288           5.4         straps
-M8       east       1.6             10.8        quadrant straps, VDD and VSS 5.4 apart
-M9       north      1.6             10.8        quadrant straps and the block's pins
-=======  =========  ==============  ==========  =====================================
+M8       east       1.7             5.4         quadrant straps, VDD and VSS 2.7 apart
+M9       north      1.7             5.4         quadrant straps and the block's pins
+=======  =========  ==============  ==========  ==========================================
 
 M7 carries no strap, so the buses keep it. M6 and M8 both run east to west in
 this kit, so vias between them would lay an M7 bar along every M8 strap and
 close M7 to the buses. The stacks to M8 start on the M5 straps instead, where
-they cross an M8 strap of the same net, and pass M6 and M7 as small pads. The
-M8 straps lie midway between the M6 pairs, at an offset of 2.7 um, so that no
-M6 strap of the other net stands in the way of a stack. Via cuts are 0.08 um
-apart in the stacks and 0.114 um apart between M8 and M9, the least pitches
-that the kit's spacing rules allow there. The memories' M4 supply pins meet
-the M5 straps over them. The rails and the M5 straps stop at the keep-out's
-routing blockage, 2 um short of the monitor.
+they cross an M8 strap of the same net, and pass M6 and M7 as small pads. A
+stack keeps six rows of cuts, so that its M6 pad is 0.45 um tall, under the
+0.64 um that the kit allows for M6. The M8 straps lie between the M6 pairs, so
+that no M6 strap of the other net stands in the way of a stack. Via cuts are
+0.08 um apart in the stacks and 0.114 um apart between M8 and M9, the least
+pitches that the kit's spacing rules allow there.
+
+M8 and M9 carry the bump current sideways, so they take the widest straps that
+the spacing rule for wide metal (1 um) leaves on the 5.4 um pitch, which covers
+63% of each layer. A regfile is only 8.36 um wide and would meet one or two
+core straps of each net, so a grid of its own gives it six pairs at 1.08 um,
+each with a stack to M8. These pairs keep 2.2 um clear of the regfile's pin
+edge, on whichever side the orientation puts it. The prefetch memories meet
+the core's M5 straps over them with their M4 supply pins. The rails and the
+M5 straps stop at the keep-out's routing blockage, 2 um short of the monitor.
 
 Clock tree
 ----------
