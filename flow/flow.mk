@@ -92,7 +92,7 @@ $(STAMPS)/grt.stamp: FORCE
 	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,grt_layers.tcl grt_report.tcl gate_slack.tcl) $(FUNCTIONAL_SDC),"$(GLOBAL_ROUTE_SETTINGS)")
 
 $(STAMPS)/route.stamp: FORCE
-	$(call write_stamp,$(FLOW_MAKE_DIR)/route_eco.tcl)
+	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,route_eco.tcl route_hold.tcl),"ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)")
 
 $(STAMPS)/final.stamp: FORCE
 	$(call write_stamp,$(FLOW_MAKE_DIR)/final_layers.tcl)
@@ -191,13 +191,15 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
 # still ends with its reports, and the target fails on any overflow, which must
 # be gone before detailed routing starts. The router may take 100 rounds, since
 # at 30 it was still clearing a few tracks a round. Hold is repaired here to
-# 5 ps over the estimate, because the extracted routes read up to 0.5 ps short
-# of it at a memory input after detailed routing.
+# 10 ps over the estimate and slew to 10% under the limit, because sign-off's
+# extracted routes read a memory input's hold 6 ps short of the estimate and a
+# hold buffer's input slew 3% over it.
 GLOBAL_ROUTE_SETTINGS = \
 	PRE_GLOBAL_ROUTE_TCL=$(FLOW_MAKE_DIR)/grt_layers.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW_MAKE_DIR)/grt_report.tcl \
 	GLOBAL_ROUTE_ARGS='-congestion_iterations 100 -allow_congestion -verbose' \
-	HOLD_SLACK_MARGIN=5
+	HOLD_SLACK_MARGIN=10 \
+	SLEW_MARGIN=10
 
 grt: $(FLOW_REPORTS)/5_1_grt_clean
 
@@ -218,9 +220,13 @@ route: $(FLOW_RESULTS)/5_route.odb
 
 # Detailed routing starts from the global route even with overflow left, which
 # the grt target reports and fails on. The route's own checks then decide.
-# Nets left with markers are routed again by route_eco.tcl, in the same step.
+# Nets left with markers are routed again by route_eco.tcl, in the same step,
+# and route_hold.tcl then repairs hold on the extracted routes. Its margin
+# covers the 2 ps by which sign-off read hold worse than the flow.
+ROUTE_HOLD_MARGIN = 4
+
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_REPORTS)/5_1_grt_congestion.png $(STAMPS)/route.stamp
-	$(STOCK_FLOW) POST_DETAIL_ROUTE_TCL=$(FLOW_MAKE_DIR)/route_eco.tcl do-5_2_route
+	$(STOCK_FLOW) POST_DETAIL_ROUTE_TCL=$(FLOW_MAKE_DIR)/route_eco.tcl ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) do-5_2_route
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(STOCK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc

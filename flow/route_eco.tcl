@@ -39,3 +39,5 @@ for {set round 1} {$round <= 3} {incr round} {
     set report $::env(REPORTS_DIR)/5_route_drc_eco$round.rpt
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
 }
+
+source [file join [file dirname [info script]] route_hold.tcl]
