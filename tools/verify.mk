@@ -7,5 +7,7 @@ COVERAGE_THREADS ?= 3
 
 # FOUR-STATE RESET CHECK
 # Registers and memories start unknown, which is the simulator's default.
-RESET_CHECK_SEED ?= 1
-RESET_CHECK_FLAGS ?= --seed $(RESET_CHECK_SEED)
+RESET_CHECK_SEEDS ?= 1 2 3 4
+RESET_CHECK_THREADS ?= 2
+RESET_CHECK_FLAGS ?= --threads 1 --build-threads $(RESET_CHECK_THREADS)
+reset_check_seed = --seed $(1)
