@@ -8,6 +8,7 @@ include tools/sim.mk
 include tb/tb.mk
 include tests/coverage/coverage.mk
 include tests/four_state/four_state.mk
+include tests/formal/formal.mk
 include tests/scan/scan.mk
 include scripts/targets/targets.mk
 include scripts/power/power.mk
@@ -64,6 +65,7 @@ self-test: build/latency/files.f $(FLOW_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory targets-self-test
 	$(MAKE) --no-print-directory coverage-self-test
 	$(MAKE) --no-print-directory four-state-reset-self-test
+	$(MAKE) --no-print-directory restart-select-proof-self-test
 	$(MAKE) --no-print-directory power-self-test
 	@echo "self-test: every check failed on its bad inputs as it must"
 
@@ -72,10 +74,10 @@ equiv-final: final
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_final
 
 # CONTINUOUS INTEGRATION
-# Twelve steps, one make call each, so that the checks after the flow find
+# Thirteen steps, one make call each, so that the checks after the flow find
 # the final database. The flow runs at full size through detailed routing to
 # GDS.
-CI_STEPS = signoff-ci latency coverage four-state-reset final equiv-final early check-floorplan \
+CI_STEPS = signoff-ci latency coverage four-state-reset restart-select-proof final equiv-final early check-floorplan \
 	scan-flush targets clock-report self-test
 
 ci:
@@ -86,7 +88,7 @@ ci:
 # FULL SIGN-OFF (outside CI)
 # Every result is rebuilt to GDS, the own checks run on it, and then the whole
 # sign-off. The checks all run before the verdict, so one miss hides no other.
-SIGNOFF_OWN_CHECKS = latency four-state-reset coverage scan-flush targets clock-report power-sources
+SIGNOFF_OWN_CHECKS = latency four-state-reset restart-select-proof coverage scan-flush targets clock-report power-sources
 
 signoff: final
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_final

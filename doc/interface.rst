@@ -39,7 +39,8 @@ The core domain is in reset from the second ``clk`` edge after ``rst_n`` is seen
 until the second ``clk`` edge after it is seen high, and the APB domain likewise on
 ``pclk``, where the release can come one ``pclk`` edge later because it also waits for
 the core clock's view of ``presetn``. At power-up both resets must be asserted
-together at least once, so that the crossings start from a known state. While a domain is in reset, none of its ports accepts or offers a transfer:
+together at least once, for at least four ``pclk`` cycles, so that the crossings
+start from a known state. While a domain is in reset, none of its ports accepts or offers a transfer:
 ``axi_arvalid``, ``axi_rready``, ``page_req_valid``, ``page_rsp_ready``, ``cmd_valid``
 and ``prog_ready`` are 0 during a core reset, and ``apb_pready`` is 0 during an APB
 reset. The link partners on the AXI, page and command ports share ``rst_n``, so no

@@ -17,8 +17,19 @@ module reset_check_tb;
 
   initial forever #(PERIOD_NS / 2.0) clk = ~clk;
 
+  // RESET TIMING FROM THE SEED
+  // The pclk phase and every reset's length and release point are drawn, so
+  // that each seed releases the resets at other places in both clocks. The
+  // power-up reset keeps the specification's four pclk cycles at least.
+  localparam int POWER_UP_MIN = $rtoi(4 * PCLK_PERIOD_NS / PERIOD_NS) + 1;
+  real pclk_phase = 0.5 + ($urandom % 1000) * (PCLK_PERIOD_NS - 1.0) / 1000.0;
+  int unsigned power_up_cycles = POWER_UP_MIN + $urandom % 40;
+  real release_gap = 1.0 + ($urandom % 400) / 10.0;
+  int unsigned core_reset_cycles = 4 + $urandom % 16;
+  real apb_reset_ns = 20.0 + ($urandom % 400) / 10.0;
+
   initial begin
-    #(3.137);
+    #(pclk_phase);
     forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
   end
 
@@ -332,11 +343,14 @@ module reset_check_tb;
   initial begin
     void'($value$plusargs("inject_unknown=%b", inject_unknown));
 
+    $display("FOUR-STATE DRAW: pclk phase %.3f ns, power-up %0d cycles, APB release %.1f ns later, core reset %0d cycles, APB reset %.1f ns",
+             pclk_phase, power_up_cycles, release_gap, core_reset_cycles, apb_reset_ns);
+
     // POWER-UP RESET OF BOTH DOMAINS
-    wait_cycles(40);
+    wait_cycles(power_up_cycles);
     #(0.31);
     rst_n = 1'b1;
-    #(13.0);
+    #(release_gap);
     presetn = 1'b1;
     wait_cycles(60);
 
@@ -365,14 +379,14 @@ module reset_check_tb;
     // CORE RESET ALONE, THEN APB RESET ALONE
     #(0.23);
     rst_n = 1'b0;
-    wait_cycles(12);
+    wait_cycles(core_reset_cycles);
     #(0.47);
     rst_n = 1'b1;
     wait_cycles(60);
     apb_expect(QUEUE_REGISTERS + 12'h14, 32'h1, 32'h0);
     #(1.7);
     presetn = 1'b0;
-    #(35.3);
+    #(apb_reset_ns);
     presetn = 1'b1;
     wait_cycles(100);
     apb_expect(12'h004, 32'h7F, 32'd64);
