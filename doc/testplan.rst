@@ -469,12 +469,22 @@ Four-state reset check
 
 ``make four-state-reset`` runs ``tests/four_state/reset_check_tb.sv`` in the
 four-state simulator, where every register and memory of the engine starts
-unknown. Both resets are low from time 0 for 40 ``clk`` cycles, ``rst_n`` is
-released first and ``presetn`` 13 ns later. One queue (1, on lane 1 and
-progress port 1) then gets a ring of 8 and four descriptors, its first report
-is a FAULT answered by a successful page response, and every later report is a
-DONE. ``FREE_SLOTS`` and ``QUEUE_INDEX`` are read back, and the run ends with a
-core reset alone of 12 cycles and an APB reset alone of 35 ns.
+unknown, once for each seed of ``RESET_CHECK_SEEDS`` (1 to 4). Both resets are
+low from time 0 for 45 to 84 ``clk`` cycles, which keeps the four ``pclk``
+cycles that the specification asks for. ``rst_n`` is released first and
+``presetn`` 1 to 41 ns later. One queue (1, on lane 1 and progress port 1)
+then gets a ring of 8 and four descriptors, its first report is a FAULT
+answered by a successful page response, and every later report is a DONE.
+``FREE_SLOTS`` and ``QUEUE_INDEX`` are read back, and the run ends with a core
+reset alone of 4 to 19 cycles and an APB reset alone of 20 to 60 ns. The seed
+draws every length in these ranges and the phase of ``pclk``, and the run
+prints them on its ``FOUR-STATE DRAW`` line.
+
+The first draws allowed a power-up reset of 20 cycles. Seven of 24 seeds then
+failed, each with fewer than three rising ``pclk`` edges before ``rst_n`` rose:
+the joint reset had not cleared the crossings, and the core's outputs were
+unknown after release. The specification set no length, so it now asks for
+four ``pclk`` cycles, and all 24 seeds pass with the bench keeping to it.
 
 The bench lists the control outputs itself. They are sampled at every falling
 edge of their clock from the third edge after their reset first falls, so the
@@ -499,24 +509,45 @@ check covers the reset itself as well as the cycles after it.
        inserted in the layout and unused in operation
 
 The run also fails if no output was unknown before reset, which would mean
-that it did not start from unknown state. It prints ``FOUR-STATE PASS`` or
-``FOUR-STATE FAIL`` and exits non-zero on a failure.
+that it did not start from unknown state. Each seed prints ``FOUR-STATE PASS``
+or ``FOUR-STATE FAIL``, and ``FOUR-STATE SUMMARY`` counts them. The target
+fails if any seed fails.
 
 .. list-table::
    :header-rows: 1
 
    * - Input
      - Result
-   * - The RTL
-     - ``FOUR-STATE PASS``, 1,042 ``clk`` and 90 ``pclk`` cycles sampled, 6
-       commands
+   * - The RTL, seeds 1 to 4
+     - ``FOUR-STATE PASS`` at every seed, 1,028 to 1,080 ``clk`` and 89 to 93
+       ``pclk`` cycles sampled, 6 commands
    * - A copy of ``cse_fetch`` without the reset of ``ar_main_valid``
      - ``FOUR-STATE FAIL``, ``axi_arvalid`` unknown at 81.9 ns
    * - The RTL with ``+inject_unknown=1``, which makes the bench read
        ``axi_arvalid`` as unknown in one cycle
      - ``FOUR-STATE FAIL``
 
-The last two are ``make four-state-reset-self-test``.
+The last two are ``make four-state-reset-self-test``, in which every seed
+must fail.
+
+Restart select proof
+--------------------
+
+``make restart-select-proof`` proves by induction that the restart select's
+registered result matches a reference search one cycle after every pick, at
+64 slots, 2 lanes and 4 pick copies (``tests/formal``). The reference starts
+at the queue's completion index and takes the first of the next 8 ring
+indices that a slot of the queue holds. The proof assumes that the pick copies
+are equal and that every slot of the picked queue lies within 8 of the
+completion index, which the fault unit's window keeps but the proof does not
+show. It leaves ``select_index`` unchecked when the queue has no slot in
+flight, where the specification says nothing. The prover runs with a 900 s
+limit, and a timeout or an undecided result fails the target. It took 104 s.
+
+``make restart-select-proof-self-test`` runs the same proof on three patched
+copies of the module (a look-ahead in place of the look-back, a look-back of
+one position, and swapped upper index bits). Each ended in a counterexample
+at the first step.
 
 Mutants
 -------
@@ -533,34 +564,53 @@ this bench. Each checks a rule of the specification, not a detail of the RTL.
 * ``reenable``: a disabled queue's descriptors left in the lane while another
   queue of the lane must still finish, on both lanes. A start stepped across
   the drain of old descriptors. Sixteen starts beside eight busy queues.
-* The reference model also fails an ARID that is reused while a burst with
-  that ID is outstanding.
+* ``faults``: a queue of each lane faults with its set in flight and is
+  disabled while its page request is out. Its lane's port is held meanwhile
+  and fills with two other queues' commands, so the reissue after the page
+  response must wait for room in the lane. The passes give sets of one and of
+  eight, and the last two take the response one cycle later.
+* ``faults``: FAULTs are offered on every port in one cycle, each followed in
+  the next cycle by a DONE of another queue of that port whose commands run
+  three indices ahead. A round on ports 1 to 3 between two rounds on every
+  port makes each port's FAULT wait for its turn in some round.
+* ``resets``: an APB reset in test mode. With ``test_mode`` = 1 the
+  synchronisers are bypassed, so ``apb_pready`` must stay 0 from the fall of
+  ``presetn`` while an access to an unlisted address is held at the pins.
+* The reference model fails an ARID that is reused while a burst with that ID
+  is outstanding, and it names each command field that differs from its
+  descriptor, with the value seen and the value expected.
 
-The ``faults`` run now simulates about 92,000 ``clk`` cycles and
-``reenable`` about 33,000. Sign-off's bench check gives 27.4 s of simulation
-for the twelve runs, inside the 40 s it allows.
+The ``faults`` run now simulates about 103,000 ``clk`` cycles and
+``reenable`` about 33,000. Sign-off's bench check gives 23.7 s of simulation
+for the twelve runs, inside the 40 s that it allows (``--only bench`` on this
+bench).
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
      - Bar
-     - Before
-     - After
+     - First run
+     - Second run
+     - Now
    * - All modules
      - 26 of 30
      - 19 of 30 (63%)
      - 23 of 30 (77%)
+     - 25 of 30 (83%)
    * - Control logic
      - 14 of 20
      - 13 of 20 (65%)
      - 16 of 20 (80%)
+     - 18 of 20 (90%)
 
-The new runs catch mutants in the AR skid address, the lanes' decode drop,
-the squash of a started queue at decode, the landed and unallocated counts of
-single queues, and the halves of one reorder entry. The figure over all
-modules stays below its bar. Five of its seven survivors cannot be seen at the
-ports, so 25 of 30 is the most this draw allows.
+The figures of the last column come from sign-off's ``--only mutants`` run on
+this bench (1,340 s at two workers). The last runs catch the reissue range
+compare of a disabled queue, the unallocated count's rewind in the other
+phase, the FAULT's station index while it waits for its turn, and the reset
+bypass in test mode. The figure over all modules stays below its bar. Its
+five survivors cannot be seen at the ports, so 25 of 30 is the most this draw
+allows.
 
 .. list-table::
    :header-rows: 1
@@ -571,14 +621,15 @@ ports, so 25 of 30 is the most this draw allows.
        timeout after a joint reset is 24 cycles and not 48
      - The timeout is used only when a joint reset starts while the ack of
        the one before is still high. The APB side then stays cleared
-       throughout, so an earlier core release shows at no port. We found no
-       sequence that shows it.
+       throughout, and the specification allows the earlier core release
+       that follows.
    * - ``cse_async_fifo.sv:40``, a bit of the doorbell FIFO's full compare
        inverted
-     - The flag differs only with three or more doorbells in the FIFO. A
-       doorbell takes two ``pclk`` cycles, the core takes it within a few
-       ``clk`` cycles, and doorbells are refused while the APB side sees a
-       core reset, so the FIFO never holds more than two.
+     - The mutated compare raises the flag at three entries or at five,
+       depending on the read pointer, so a doorbell is lost only with four
+       already waiting. The FIFO never holds more than two or three, because
+       the core takes a doorbell within a few ``clk`` cycles and doorbells
+       are refused once the APB side sees a core reset.
    * - ``cse_handshake.sv:71``, the answer toggle set to 1 at the clear
      - After a joint reset the core serves one request of its own, the
        cleared one, which reads ``ID``. No register changes, and the only
@@ -591,42 +642,43 @@ ports, so 25 of 30 is the most this draw allows.
        never seen.
    * - ``cse_clock_gate.sv:9``, the test enable of prefetch bank 7's read
        register inverted
-     - The gate is then always open. The register is read in the cycle after
-       each load, so the extra loads change only power.
-   * - ``cse_reset_bypass.sv:14``, the raw reset stuck at 0 at the AND gate
-     - The gate passes the raw reset only with ``test_mode`` = 1, which is 0
-       in operation.
-   * - ``cse_lane.sv:658``, lane 0, queue 34, the low bit of the unallocated
-       count stuck at 1 in the reissue range compare
-     - Can be caught. It stops the last read of a disabled queue's reissue
-       when every descriptor read so far has its slot. The runs do not reach
-       that order of reads and allocations for queue 34.
+     - The gate is then always open in operation. The register is read in
+       the cycle after each load, so the extra loads change only power, and
+       the RTL has no scan chains.
+
+In control logic two mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no run catches it
    * - ``cse_progress.sv:236``, the fault turn's low bit stuck at 1
      - The turn then visits ports 0 and 2 only. That changes which waiting
        FAULT acts first, an order that the specification leaves free, and
-       each still acts within four cycles.
+       one FAULT still acts every cycle.
    * - ``cse_rob.sv:194``, reorder entry 82's last flag loaded when the entry
        is not allocated
-     - Not analysed to the end. The flag then follows the allocation in
-       progress, which matched the true flag in every run. An early release
-       would let an ID be reused, which the reference model now fails.
-   * - ``cse_lane.sv:649``, lane 1, queue 27, bit 3 of the unallocated count
-       inverted
-     - Can be caught. The count is then off by 8 in every other cycle, which
-       matters only when a disabled queue's rewind samples it in that phase.
-       A third pass with the page response one cycle later did not catch it
-       and was dropped for its run time.
-   * - ``cse_progress.sv:202``, port 0's station index loaded in every cycle
-     - Shows only if a report of another queue enters port 0 while its FAULT
-       waits for the turn, when the FAULT's count would be saved under that
-       report's index. The four-port FAULT scenario does not produce that.
+     - The flag then follows the length of the last burst issued. It shows
+       only when that burst was a single beat while entry 82 lies inside a
+       longer burst and every entry is in use, because the early release
+       then gives out the burst's ID again while its last beats are
+       outstanding, which the reference model fails. A trial with sixteen
+       queues against a slow memory that interleaves bursts kept 122 to 126
+       entries in use, but the last burst was then always four beats long,
+       so it was not kept.
+
+A weakness remains in the catch of the unallocated count: it rests on the
+passes with the later page response sampling the other phase, which a timing
+change in the RTL could move. The queues chosen for the new cases (27, 34 and
+40 to 47) and the unlisted address 0x020 are picked by hand.
 
 Status on the current RTL
 -------------------------
 
 On the frozen RTL of commit f3d0161 all twelve runs pass in the two-state
 simulator that sign-off uses and in the four-state one. Sign-off's bench check
-passes, with the bench simulating for 27.4 s of the 40 s that it allows. The
+passes, with the bench simulating for 23.7 s of the 40 s that it allows. The
 coverage, reset check and mutant figures are in the sections above.
 
 Readings and limits
