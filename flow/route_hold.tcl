@@ -17,8 +17,13 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
 
+# The hold cells can lengthen a driver's net. Sign-off's slow-corner
+# extraction read two of their inputs at 335 and 347 ps against the limit of
+# 320 ps, where this extraction reads 259 and 261 ps, so slew is repaired
+# after them to a quarter under the limit.
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+repair_design -slew_margin 25 -verbose
 detailed_placement
 
 # Nets to route again
