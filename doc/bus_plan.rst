@@ -205,7 +205,7 @@ positions above match the plan for them. The rest still differ:
 * The progress port registers and stations stand together in the lower spine
   east of the lanes (x = 140 to 192 um), from the south edge up to the top
   row, rather than the port registers at the pins and the stations below the
-  progress unit. Their pin segment has the least slack of all (36 ps).
+  progress unit. Their pin segment has 57 ps of slack.
 * The page request register spreads from the top row to the north band
   (y = 197 to 315 um) rather than standing in the band.
 
@@ -235,11 +235,11 @@ repeaters are every buffer and inverter on the segment, so hold buffers and
 the inverter behind each QN-only flop count too. The longest hop is the
 largest distance from a driver to its farthest load on the segment.
 
-The figures below come from the final database of `route-lanes2`_, with
+The figures below come from the final database of `grid-lanes2`_, with
 the parasitics extracted from its detailed wires. Every segment keeps to its
-layers and has positive slack, the least 36 ps on the progress pins. The
-drain out of the reorder buffer has no repeater on its 199 um, which its
-378 ps of slack allows.
+layers and has positive slack, the least 42 ps on the command pins. The
+drain out of the reorder buffer has no repeater on its 205 um, which its
+359 ps of slack allows.
 
 .. list-table::
    :header-rows: 1
@@ -257,110 +257,110 @@ drain out of the reorder buffer has no repeater on its 199 um, which its
    * - AXI R
      - north pins to the R port register
      - 512
-     - 250.1
+     - 239.7
      - M5
-     - M4 20%, M5 79%, M6 0%, M7 0%
-     - 2,330
-     - 27
+     - M4 25%, M5 75%, M6 0%, M7 0%
+     - 2,758
+     - 16
      - pass
    * - Drain
      - reorder buffer to side station
      - 1,024
-     - 378.0
+     - 358.9
      - M4, M6
-     - M4 46%, M5 18%, M6 32%, M7 4%
+     - M4 47%, M5 17%, M6 33%, M7 4%
      - 0
-     - 199
+     - 205
      - pass
    * - Drain
      - side station to bank-row station
      - 1,024
-     - 242.6
+     - 265.7
      - M5, M7
-     - M4 7%, M5 53%, M6 4%, M7 36%
-     - 1,619
-     - 115
+     - M4 8%, M5 55%, M6 4%, M7 34%
+     - 1,808
+     - 122
      - pass
    * - Drain
      - bank-row station to the SRAM write pins
      - 2,048
-     - 151.7
+     - 227.6
      - M5, M7
-     - M4 5%, M5 36%, M6 18%, M7 42%
-     - 4,290
-     - 173
+     - M4 5%, M5 38%, M6 18%, M7 38%
+     - 4,540
+     - 172
      - pass
    * - Bank read
      - SRAM read pins to bank read register
      - 1,920
-     - 528.3
+     - 541.7
      - M4
-     - M4 100%, M5 0%, M6 0%
-     - 478
-     - 9
+     - M4 100%, M5 0%
+     - 246
+     - 11
      - pass
    * - Bank read
      - bank read register to lane queue
      - 3,840
-     - 128.8
+     - 101.6
      - M5, M6
-     - M4 23%, M5 25%, M6 34%, M7 18%
-     - 5,169
-     - 133
+     - M4 21%, M5 24%, M6 36%, M7 19%
+     - 5,419
+     - 140
      - pass
    * - Command
      - lane to command and port registers
      - 1,012
-     - 133.3
+     - 154.2
      - M4, M5
-     - M4 24%, M5 52%, M6 12%, M7 12%
-     - 4,960
-     - 104
+     - M4 26%, M5 53%, M6 10%, M7 10%
+     - 5,130
+     - 105
      - pass
    * - Command
      - port register to south pins
      - 512
-     - 51.9
+     - 42.1
      - M5, M7
-     - M4 15%, M5 40%, M6 3%, M7 41%
+     - M4 14%, M5 43%, M6 4%, M7 38%
      - 1,013
-     - 137
+     - 141
      - pass
    * - Progress
      - south pins to port register
      - 380
-     - 35.6
+     - 57.1
      - M5, M7
-     - M4 15%, M5 39%, M6 8%, M7 37%
-     - 1,030
-     - 123
+     - M4 16%, M5 40%, M6 10%, M7 34%
+     - 898
+     - 136
      - pass
    * - Progress
      - port register to station and the progress unit
      - 428
-     - 108.4
+     - 92.4
      - M5, M7
-     - M4 34%, M5 39%, M6 13%, M7 14%
-     - 702
-     - 117
+     - M4 33%, M5 41%, M6 14%, M7 12%
+     - 720
+     - 120
      - pass
    * - Page request
      - fault unit to request register
      - 143
-     - 141.7
+     - 127.2
      - M6, M7
-     - M4 23%, M5 22%, M6 26%, M7 29%
-     - 469
-     - 110
+     - M4 25%, M5 19%, M6 25%, M7 31%
+     - 458
+     - 112
      - pass
    * - Page request
      - request register to east pins
      - 128
-     - 126.7
+     - 97.5
      - M4, M6
-     - M4 67%, M5 8%, M6 23%, M7 2%
-     - 159
-     - 73
+     - M4 67%, M5 9%, M6 23%, M7 1%
+     - 168
+     - 87
      - pass
 
 What the global route shows:
@@ -382,3 +382,4 @@ What the global route shows:
 .. _cts-lanes2-gates: ../runs/cts-lanes2-gates.rst
 .. _grt-lanes2: ../runs/grt-lanes2.rst
 .. _route-lanes2: ../runs/route-lanes2.rst
+.. _grid-lanes2: ../runs/grid-lanes2.rst

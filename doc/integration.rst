@@ -66,7 +66,9 @@ Power
 -----
 
 We assume that the quadrant's bumps are 16 um pads, 50 um apart for each rail, and
-that the quadrant's M9 straps feed the block's M9 straps under each pad. The block's
-static IR drop is computed with feed points on its own M9 straps under each pad. The
-block is flat and takes the whole 3% drop budget. A hierarchy above it must share the
+that each pad joins the block's M9 straps under it along its whole width. The block's
+static IR drop is computed with feed points along its own M9 straps under each pad,
+and once more with a single point a pad as the worst case. The block's M9 straps are
+1.7 um wide at 5.4 um for each net, so a pad covers two or three of them. The block
+is flat and takes the whole 3% drop budget. A hierarchy above it must share the
 3% between the levels, since their drops add.
