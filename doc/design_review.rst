@@ -174,15 +174,14 @@ test plan) or the flow run that covers it.
 
 Every testbench run named above passes on the RTL. The trial placements of R13
 are in the runs table, with the hold cells counted after a first clock tree. On
-the final database of ``runs/route-lanes2.rst``:
+the final database of ``runs/grid-lanes2.rst``:
 
 * R12: the bus plan check finds every segment on its layers, none across the
-  keep-out on M1 to M5, and the page request's two segments with 142 and 127 ps
+  keep-out on M1 to M5, and the page request's two segments with 127 and 98 ps
   of slack (``make target-bus-plan``).
-* R14: the lower spine holds cells on 52.9% of its free area after placement
-  and 56.4% at the end, and the top-row spine 52.2% and 53.4%
-  (``make target-spine``). Legalisation after the main global placement moved
-  cells 0.3 um on average and 18.3 um at most.
+* R14: the lower spine holds cells on 53.6% of its free area after placement
+  and 59.2% at the end, and the top-row spine 51.9% and 53.0%
+  (``make target-spine``).
 * R15: the IR results with pad points and with single points are in the power
   note (``doc/power.rst``).
 

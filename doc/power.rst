@@ -13,14 +13,15 @@ Supply grid
 ``flow/pdn.tcl`` builds one grid over the core, and the floorplan note (section
 Power grid) gives every layer. The current from a bump takes this path:
 
-* M9 straps, 1.6 um wide, running north at 10.8 um for each net. VDD and VSS
-  alternate 5.4 um apart, and the straps are also the block's supply pins.
+* M9 straps, 1.7 um wide, running north at 5.4 um for each net. VDD and VSS
+  alternate 2.7 um apart, and the straps are also the block's supply pins.
 * M8 straps of the same size running east, joined to every M9 strap of their
   net by a via array.
-* Via stacks from M8 down to the M5 straps, which pass M7 as small pads, since
-  M7 carries no strap.
-* M5 and M6 straps at 5.4 um, the M5 straps running on over every memory to its
-  M4 supply pins, and the M1 and M2 rails on every row.
+* Via stacks from M8 down to the M5 straps, which pass M6 and M7 as small pads,
+  since M7 carries no strap.
+* M5 and M6 straps at 5.4 um, the M5 straps running on over every prefetch
+  memory to its M4 supply pins, six M5 pairs at 1.08 um over each regfile, and
+  the M1 and M2 rails on every row.
 
 Bumps and feed points
 ---------------------
@@ -36,13 +37,15 @@ die's lower left corner:
 * A pad that overhangs the die edge is left out, which is the pessimistic
   choice for the outer rows and columns.
 
-For each pad we place a feed point on every M9 strap of its net whose whole
-width lies under the pad, at the pad's centre row. A pad spans 14.4 um of strap
-centres against a strap pitch of 10.8 um, so each pad covers one or two straps
-of its net. The generator fails when a pad covers none, which only happens
-where straps are missing. The single-point variant keeps one point a pad, on
-the strap nearest the pad centre (the western one on a tie). This is the case
-that finding R15 of the design review estimated at 2.7%.
+For each pad we place feed points on every M9 strap of its net whose whole
+width lies under the pad. A pad joins such a strap along its whole 16 um, so
+the points run along the strap, five of them 3.2 um apart about the pad's
+centre row. A pad spans 14.3 um of strap centres against a strap pitch of
+5.4 um, so each pad covers two or three straps of its net. The generator fails
+when a pad covers none, which only happens where straps are missing. The
+single-point variant keeps one point a pad, at its centre row on the strap
+nearest the pad centre (the western one on a tie). This is the case that
+finding R15 of the design review estimated at 2.7%.
 
 From the final DEF of ``runs/route-lanes2.rst`` (die 228.54 x 340.65 um) the
 generator gives:
@@ -50,8 +53,8 @@ generator gives:
 ====  ====  ==========  =============
 Rail  Pads  Pad points  Single points
 ====  ====  ==========  =============
-VDD   28    35          28
-VSS   24    30          24
+VDD   28    350         28
+VSS   24    330         24
 ====  ====  ==========  =============
 
 ``make power-sources`` reads ``6_final.def`` from the flow's results
@@ -91,47 +94,52 @@ figure from the power run is an estimate.
 Macro               Memory                           Count  mW each  mW total  Power run (each)
 ==================  ===============================  =====  =======  ========  =================
 fakeram_256x128     prefetch buffer                  16     3.0      48.0      3.13
-fakeregfile_128x64  reorder buffer, counter store    12     1.5      18.0      6.26
+fakeregfile_128x64  reorder buffer, counter store    12     1.5      18.0      6.25
 fakeregfile_64x64   queue state, page-request table  4      0.8      3.2       6.11
-All                                                  32              69.2      149.6 in all
+All                                                  32              69.2      149.5 in all
 ==================  ===============================  =====  =======  ========  =================
 
 The last column is sign-off's power run on the sustained workload at the
-typical corner (``runs/signoff-lanes2.rst``), from its table of instances. It
-adds the specification's figure to what each macro's Liberty view states,
-and the regfiles' views state about 4.7 to 5.3 mW of internal power of their
-own at this activity, so their figures are well above the specification's.
+typical corner (``runs/signoff-grid-lanes2.rst``), from its table of
+instances, which gives each macro's Liberty power. Sign-off adds the
+specification's figure to it for the total and for IR. The regfiles' views
+state about 6 mW of their own at this activity, so their figures are well
+above the specification's.
 Both are estimates, since the views are typical only and not characterised.
 
 Results
 -------
 
 Sign-off's power run on the sustained workload at the typical corner, with
-extracted parasitics, gives 201.4 mW: 176.7 mW internal, 20.3 mW switching and
-4.4 mW leakage, 149.6 mW of it in the memories. Over the core of
-0.0754 mm\ :sup:`2` that is 2.7 W/mm\ :sup:`2`, well above the 1.65 to
-1.8 W/mm\ :sup:`2` that the plan assumed (``runs/signoff-lanes2.rst``).
+extracted parasitics, gives 271.7 mW, of which 218.7 mW is in the memories. The
+total holds the specification's 69.2 mW of macro power on top of the Liberty
+figures, and without it the block draws 202.5 mW: 177.6 mW internal, 20.6 mW
+switching and 4.4 mW leakage. Over the core of 0.0754 mm\ :sup:`2` that is
+3.6 W/mm\ :sup:`2` with the specification's macro figures, against the 1.65 to
+1.8 W/mm\ :sup:`2` that the plan assumed (``runs/signoff-grid-lanes2.rst``).
 
-=============  ===========================  ==========  ======================  ==================
-Run            Configuration                Power (mW)  VDD drop                VSS drop
-=============  ===========================  ==========  ======================  ==================
-Pad points     ``urmia_cse.toml``           201.4       10.86% worst (76.0 mV)  7.98% worst
-                                                        3.0% average            (55.9 mV)
-Single points  ``urmia_cse.single.toml``    not run     not run                 not run
-=============  ===========================  ==========  ======================  ==================
+=============  ===========================  ==========  =====================  =====================
+Run            Configuration                Power (mW)  VDD drop               VSS drop
+=============  ===========================  ==========  =====================  =====================
+Pad points     ``urmia_cse.toml``           271.7       2.63% worst (18.4 mV)  1.78% worst (12.4 mV)
+Single points  ``urmia_cse.single.toml``    271.7       4.22% worst (29.6 mV)  3.14% worst (22.0 mV)
+=============  ===========================  ==========  =====================  =====================
 
-The drop with the pad points misses the 3% limit by far. It is worst in the
-north band, over the reorder buffer and the page-request table (10.9% at the
-table, 7.8% to 10.5% from x = 100 to 228 um above y = 280 um), where the
-regfiles draw their current through their M4 pins from the M5 straps. Both the
-grid there and the memory power assumed for it need another look: the straps
-over the band and the stacks down from M8, and the regfiles' power, which their
-views give at four times the specification's figure. It is in
-``signoff/pending``.
+The first grid dropped 10.86% on VDD and 7.98% on VSS with one point a strap
+under each pad (``runs/signoff-lanes2.rst``). The new grid and the points along
+the straps bring both under the 3% limit (``runs/grid-lanes2.rst``). The worst
+point of VDD is the page-request table at the east end of the north band
+(222.2, 310.3 um), which lies 47 um from the nearest VDD pad, since the pad
+column at x = 225 um overhangs the die and is left out. VDD stays above the
+plan's 2.5% there.
 
-The worst point of both rails is the same, the page-request table at the
-east end of the band (222.2, 310.3 um).
-
-The single-point run of review finding R15 was not made. It needs the power
-run again in the second configuration, which did not fit in the time left
-after the first whole run.
+With one point a pad, at the pad's centre on the strap nearest its centre,
+both rails miss the limit: VDD by 1.22 points at the same page-request table,
+and VSS by 0.14 points at a clock buffer of the memories in the north band
+(87.5, 322.4 um). This is the case of review finding R15, which estimated
+2.7% for 1.6 W/mm\ :sup:`2`; the block draws more than twice that with the
+specification's macro figures. The single-point run is a bound for a pad that
+joins only the middle of one strap, and is not the configuration that signs
+the block off. It is listed as open in the README. Both runs are on the final
+database of ``runs/grid-lanes2.rst``; the second ran as ``signoff run
+signoff/urmia_cse.single.toml --only power,ir``.
