@@ -28,6 +28,9 @@ Run                                      Stage         WNS     TNS         Hold 
 `route-lanes2`_, gate skew, final        final         +33.6   0           -0.5     67        0        21,790
 `route-lanes2`_, hold margin, final      final         +25.9   0           +6.1     63        0        21,802
 `signoff-lanes2`_, same layout           sign-off      +25.0   0           +5.6     63        569      21,802
+`grid-lanes2`_, new grid, final          final         +19.6   0           +1.0     9         0        not run
+`grid-lanes2`_, route hold ECO, final    final         +23.1   0           +5.6     9         0        22,194
+`signoff-grid-lanes2`_, same layout      sign-off      +33.4   0           +5.4     9         0        22,194
 =======================================  ============  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
@@ -42,3 +45,5 @@ Run                                      Stage         WNS     TNS         Hold 
 .. _timing-lanes2: timing-lanes2.rst
 .. _route-lanes2: route-lanes2.rst
 .. _signoff-lanes2: signoff-lanes2.rst
+.. _grid-lanes2: grid-lanes2.rst
+.. _signoff-grid-lanes2: signoff-grid-lanes2.rst

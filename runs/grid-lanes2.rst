@@ -71,15 +71,8 @@ under the limit, and routes the nets of the new and moved cells again. The 25%
 follows from two hold cells whose inputs sign-off's slow-corner extraction read
 at 335 and 347 ps, where the flow's extraction read 259 and 261 ps. In the
 last run the hold repair added 946 cells and resized 1,483, the slew repair
-mended 18 nets, and the router ended with no marker.
-
-::
-
-    [INFO RSZ-0032] Inserted 946 hold buffers.
-    Hold ECO: 1888 nets on added or moved cells, 7 ripped up
-    [INFO DRT-0199]   Number of violations = 0.
-    worst slack min 5.53
-    worst slack max 23.35
+mended 18 nets, and the router ended with no marker. The lines of the route
+step's log are in ``tools/logs/grid-lanes2.txt``.
 
 Results
 -------
@@ -97,7 +90,9 @@ Cells, final (taps and fill apart)     155,512          161,072          ``make 
 Hold buffers of the route ECO          none             946              flow
 =====================================  ===============  ===============  ==========================
 
-The whole sign-off on this layout is ``runs/signoff-grid-lanes2.rst``.
+The whole sign-off on this layout is ``runs/signoff-grid-lanes2.rst``. CI
+rebuilt the layout from a clean clone of commit 5cc5ec9 at the same eight
+threads, and its routed netlist is identical to this run's.
 
 Not done
 --------

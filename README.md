@@ -12,7 +12,7 @@ one flat ASAP7 block at 1.11 GHz with 32 SRAM macros.
 The picture is the final DEF as `make final` draws it (`scripts/layout_image.tcl`).
 
 The design is **not signed off**. The RTL is frozen at commit f3d0161, and the layout
-figures below come from the flow of commit d059189 on it, unless a row names another
+figures below come from the flow of commit 9a00ee9 on it, unless a row names another
 commit. The table gives each target against its latest measured figure and the run
 that made it.
 
@@ -21,36 +21,39 @@ that made it.
 | Throughput at two lanes | at least 2.0 descriptors per cycle | 2.000 | sign-off bench, `+test=workload` |
 | R beat to bank write | at most 6 cycles | 5 cycles | `make latency` |
 | Prefetch read to `cmd_valid` | at most 9 cycles | 7 cycles | `make latency` |
-| Restart select | one cycle, register to register | one register stage (26 of 26 result bits), setup slack +40.0 ps, no exception | `make targets` |
-| Core clock, SS and FF | setup and hold met at 1.11 GHz | sign-off: setup +25.0 ps, hold +5.6 ps, both modes, every corner | `runs/signoff-lanes2.rst` |
-| Cells | about 80,000 | 118,645 synthesised, 144,247 placed, 155,512 final (taps and fill apart) | `runs/route-lanes2.rst`, `make targets` |
-| SLVT share | at most 35% | 13.5% | `make targets` |
-| Outline | 2:3 at 58% | core 224.21 x 336.15 um, die 228.54 x 340.65 um, 64.5% final | `doc/plan.rst`, section RTL freeze |
-| Routing | signals M1 to M7, no violation | 0 router markers; global route ends 63 tracks over its derated capacity | `runs/route-lanes2.rst` |
-| Static IR drop | at most 3% a rail | VDD 10.86%, VSS 7.98% worst | `runs/signoff-lanes2.rst`, `doc/power.rst` |
-| Sign-off | SIGNOFF PASS | not passed: DRC (M6.W.2), IR drop and mutants open | `runs/signoff-lanes2.rst` |
+| Restart select | one cycle, register to register | one register stage (26 of 26 result bits), setup slack +47.1 ps, no exception; its result proved against a reference | `make targets`, `make restart-select-proof` |
+| Core clock, SS and FF | setup and hold met at 1.11 GHz | sign-off: setup +33.4 ps, hold +5.4 ps, both modes, every corner | `runs/signoff-grid-lanes2.rst` |
+| Cells | about 80,000 | 118,645 synthesised, 144,247 placed, 161,072 final (taps and fill apart) | `runs/grid-lanes2.rst`, `make targets` |
+| SLVT share | at most 35% | 10.6% | `make targets` |
+| Outline | 2:3 at 58% | core 224.21 x 336.15 um, die 228.54 x 340.65 um, 65.0% final | `doc/plan.rst`, section RTL freeze |
+| Routing | signals M1 to M7, no violation | 0 router markers; global route ends 9 tracks over its derated capacity | `runs/grid-lanes2.rst` |
+| Static IR drop | at most 3% a rail | VDD 2.63%, VSS 1.78% worst with points along the straps under each pad; VDD 4.22% and VSS 3.14% with one point a pad | `runs/signoff-grid-lanes2.rst`, `doc/power.rst` |
+| Sign-off | SIGNOFF PASS | not passed: mutants open (25 of 30, bar 26); clocks fails on the port registers' skew (111 ps at SS, limit 45); record has no figures file yet | `runs/signoff-grid-lanes2.rst` |
 
 ### Sign-off
 
-The whole sign-off ran on the final database of `runs/route-lanes2.rst` and was
-finished in runs of single checks and groups (see the first open item below). The record is
-`runs/signoff-lanes2.rst`.
+The whole sign-off ran in one run on the final database of `runs/grid-lanes2.rst`
+(`signoff run signoff/urmia_cse.toml -j 8`). The record is
+`runs/signoff-grid-lanes2.rst`.
 
 | Check | Result |
 |---|---|
-| Timing, both modes, SS, TT and FF, extracted, 5% OCV | pass: setup +25.0 ps (func, SS), hold +5.6 ps (FF); 36 of 36 items |
+| Timing, both modes, SS, TT and FF, extracted, 5% OCV | pass: setup +33.4 ps (func, SS), hold +5.4 ps (FF); 36 of 36 items |
 | Electrical, corner and parasitic checks | electrical 13 of 13, corners 11 of 11, parasitics 3 of 3 |
 | Equivalence and RTL checks | equiv 6 of 6, rtl 7 of 7 (`scan_en` at 0) |
-| Crossings | pass, 7 of 7, with the register block's synchronisers and held data listed |
+| Crossings | pass, 7 of 7 |
 | Bench, coverage, gate-level simulation | bench 16 of 16, coverage 3 of 3, gatesim 24 of 24 |
-| Mutants | open: 23 of 30 over all modules (bar 26); control logic passes |
+| Mutants | open: 25 of 30 over all modules (bar 26); control logic passes with 18 of 20 |
 | Placement, grid, macros, structure, size, design | all pass |
-| Routing | pass, 6 of 6: no router marker, open, short or wire outside the die |
 | LVS | pass, 7 of 7 (wiring traced to the cells' pins; the kit has no LVS deck) |
-| DRC | open: 569 markers of M6.W.2 (maximum vertical width of M6) at the M5 to M8 via stacks |
-| Power | pass, 4 of 4: 201.4 mW on the sustained workload at TT, 149.6 mW of it in memories |
-| Static IR drop | open: VDD 10.86% and VSS 7.98% worst, both at the page-request table, against 3% |
-| clocks, sdc, constrained, exceptions, levels, goals, faults, record | not finished: still running in the last run when the work stopped |
+| DRC | pass, 3 of 3, on 161 of the die's 805 windows |
+| Power | pass, 4 of 4: 271.7 mW on the sustained workload at TT, with the specification's 69.2 mW of macro power |
+| Static IR drop | pass: VDD 2.63% and VSS 1.78% worst |
+| Clocks | fail, 13 of 16: skew of the lanes' port registers 111 ps at SS, 78 at TT and 58 at FF, against 45 |
+| SDC, constrained, exceptions, goals | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, goals 1 of 1 |
+| Routing | pass, 6 of 6: no router marker, open, short or wire outside the die |
+| Record | error: `runs/signoff.csv` holds no row yet, which a run with `--record` writes |
+| Levels, faults, antenna, frozen, rebuilt | not applicable |
 
 Every miss is in `signoff/pending` with its figure and cause.
 
@@ -66,62 +69,75 @@ Closed, with the runs named above:
   the four-state one. Line coverage 99.8% (913 of 915) and branch coverage 99.3% (422
   of 425) over all runs, with two exclusions and their reasons
   (`tests/coverage/exclusions.txt`).
-- The four-state reset check: no control output is unknown in 1,042 `clk` and 90
-  `pclk` cycles after both resets (`make four-state-reset`).
+- The four-state reset check at four seeds, each drawing the reset lengths and the
+  `pclk` phase: no control output is unknown in about 1,050 `clk` and 90 `pclk`
+  cycles after both resets (`make four-state-reset`). Its first draws found that the
+  specification set no length for the power-up reset; it now asks for four `pclk`
+  cycles, and 24 of 24 seeds pass.
 - The throughput goal and both latency bounds.
-- The restart select as one register-to-register cycle.
-- The flow at full size to GDS in about seven minutes of layout at eight threads:
-  stations in their pin channels, memories on the register tree, 16 scan chains, no
-  router marker, setup and hold met in the flow's final report.
+- The restart select as one register-to-register cycle, and a proof by induction
+  that its registered index is the oldest in-flight index of the picked queue
+  (104 s; `doc/testplan.rst`, section Restart select proof).
+- The flow at full size to GDS in about ten minutes of layout at eight threads:
+  stations in their pin channels, memories on the register tree, 16 scan chains, a
+  hold and slew ECO on the extracted routes, no router marker, setup and hold met in
+  the flow's final report (+23.1 ps, +5.6 ps).
+- The supply grid: six-row via stacks that keep M6 within its width rule, M8 and M9
+  straps of 1.7 um at 5.4 um, and a grid of six M5 pairs over each regfile
+  (`runs/grid-lanes2.rst`).
 - The scan flush through all 16 chains (25,091 flops) on the final database.
 - Equivalence of the routed netlist with the RTL, with `scan_en` at 0 and the scan
-  outputs removed (52 s).
+  outputs removed (36 s).
 - The bus plan: every segment of the six wide buses keeps to its layers, stays off the
-  keep-out on M1 to M5 and has positive slack, the least 36 ps (`doc/bus_plan.rst`).
+  keep-out on M1 to M5 and has positive slack, the least 42 ps (`doc/bus_plan.rst`).
 - Clock figures at every sink, one corner a session (`make clock-report`): register
-  latency 431.5 to 561.5 ps at SS and 236.9 to 316.1 ps at FF, the widest spread being
+  latency 419.2 to 574.6 ps at SS and 232.4 to 317.1 ps at FF, the widest spread being
   the use of skew at the lanes' command and port clock gates; memory clocks
-  331.9 to 502.3 ps at SS; clock slew at most 99.4 ps.
+  347.2 to 482.7 ps at SS; clock slew at most 67.1 ps.
 
 Open, each in `signoff/pending` or below with its figure:
 
-- Sign-off has not passed. The whole run was split: after 76 minutes the design
-  rule check had covered 23 of its 161 windows at two workers, so the run was stopped
-  and the checks it had not reported ran in two runs of their own with more workers
-  (`runs/signoff-lanes2.rst`). Every check has run on the same database, but not in
-  one run. `make signoff` runs it whole.
-- DRC: 569 markers of M6.W.2, the 640 nm maximum vertical width of M6, in the 161
-  windows that the deck checked. They sit at the via stacks from the M5 straps to the
-  1.6 um M8 straps, whose M6 pads take the M8 strap's height. Capping the rows of that
-  connection in `flow/pdn.tcl` is the fix; it needs the layout and sign-off again.
-- Static IR drop: 10.86% on VDD and 7.98% on VSS, both worst at the page-request
-  table, against 3%. The power run gives 201.4 mW (2.7 W/mm2 over the core, against
-  the 1.65 to 1.8 W/mm2 the plan assumed), with the regfiles at about four times the
-  specification's power by their own views. The single-point run of review finding
-  R15 was not made (`doc/power.rst`).
-- Mutants: sign-off's check catches 23 of 30 over all modules (76.7%, bar 85%); the
-  control-logic draw passes with 16 of 20. Six survivors cannot be seen at the ports
-  and four wait for sharper tests (`doc/testplan.rst`, section Mutants).
-- Global route ends 63 tracks over its derated capacity, on gcell edges that still
-  have free tracks, mostly one to three tracks on M6 along the memory columns'
-  edges. Detailed routing was started on it, although the plan asks for none, and
-  finished with no marker. The `grt` target still fails on it.
+- Sign-off has not passed. The whole run took 190 minutes in one go, and every check
+  has a verdict. Three miss:
+  - Mutants, as below, in `signoff/pending`.
+  - Clocks: the lanes' command and port registers behind their clock gates clock up
+    to 111 ps after the mean of the port registers at SS, against 45 ps, because
+    the gates are delayed so that their enables meet setup. The three rows were
+    added to `signoff/pending` after the run. The fix is in the clock tree or in
+    the RTL path from `cmd_ready` to the gates' enables, and needs the layout and
+    sign-off again.
+  - Record: `runs/signoff.csv` was never written; a whole run with `--record` makes
+    it.
+- The single-point IR run of review finding R15 misses the 3% limit: VDD 4.22% at the
+  page-request table and VSS 3.14% at a memory clock buffer in the north band. It is a
+  bound for pads that join only the middle of one strap, not the configuration that
+  signs the block off (`doc/power.rst`).
+- Mutants: sign-off's check catches 25 of 30 over all modules (83.3%, bar 85%); the
+  control-logic draw passes with 18 of 20. The five survivors over all modules cannot
+  be seen at the ports, so 25 is the most this draw allows (`doc/testplan.rst`,
+  section Mutants). A well-founded attempt that fails is listed there.
+- Global route ends 9 tracks over its derated capacity (63 before the new grid), on
+  M6 edges beside the via stacks over the memory columns' edges. Detailed routing
+  was started on it, although the plan asks for none, and finished with no marker.
+  The `grt` target still fails on it.
+- The VDD drop is over the 2.5% that the plan keeps as margin, at the page-request
+  table in the die's north-east corner, which no VDD pad of the assumed bump array
+  reaches.
 - Review finding R1: twelve queues in lockstep reach 1.990 descriptors per cycle and
   eight reach 1.757, short of 2.0.
 - Cell count: 118,645 synthesised cells against the 80,000 estimate, above the
-  roughly 110,000 that sign-off is said to fit here. The run did fit (22 GB at three
-  workers), but its design rule check alone needs about three hours at two workers.
+  roughly 110,000 that sign-off is said to fit here.
 - Weaknesses found along the way: the scan flush runs without delays; the rtl check
-  rests 4 of 80,658 compare points on random simulation; the bench's message for a
-  command mismatch prints garbled text; the four-state reset check is one scenario
-  with one seed; the restart select's formal property (that the registered index is
-  the oldest) was not written, only its structure and timing are checked.
+  rests 4 of 80,658 compare points on random simulation; the restart select proof
+  assumes the window of eight that the fault unit keeps, and does not show it; the
+  route step's hold repair pads every path under 4 ps and added 946 cells for one
+  path that missed; two mutant catches rest on cases with hand-picked queues.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs twelve steps, one make
+The test command is `make ci`, which `.ci/run` calls. It runs thirteen steps, one make
 call each: sign-off's lock, design, bench and mutant groups, the latency bench,
-coverage, the four-state reset check, the flow at full size through detailed routing
+coverage, the four-state reset check, the restart select proof, the flow at full size through detailed routing
 to GDS, equivalence of the routed netlist, sign-off's early check, the floorplan and
 scan check, the scan flush, the own target checks, the clock figures, and the own
 checks on bad inputs, each of which must fail there.
@@ -129,7 +145,8 @@ checks on bad inputs, each of which must fail there.
 | Target | What it does |
 |---|---|
 | `make bench` | the testbench's 12 runs in the two-state simulator |
-| `make four-state`, `make four-state-reset` | the runs in the four-state simulator, and the reset check from an unknown start |
+| `make four-state`, `make four-state-reset` | the runs in the four-state simulator, and the reset check from an unknown start at four seeds |
+| `make restart-select-proof` | the restart select's result proved against a reference |
 | `make coverage` | line and branch coverage over all runs, failing below 90% |
 | `make latency` | the two latency bounds |
 | `make model` | the protocol models (outside CI; installs the model checker) |
@@ -142,7 +159,8 @@ checks on bad inputs, each of which must fail there.
 The project needs the machine's `signoff` command, which is its sign-off, and the
 synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst`
 names with their versions and steps. The open tools used are Verilator, OpenROAD (for
-pictures), KLayout (the GDS merge), Yosys (the restart select check), jq and Python 3.
+pictures), KLayout (the GDS merge), Yosys (the restart select checks), SymbiYosys with
+z3 (the restart select proof), jq and Python 3.
 `build/` is a scratch folder and is never committed.
 
 ## Documents
