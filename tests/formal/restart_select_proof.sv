@@ -23,20 +23,7 @@ module restart_select_proof
   cse_restart_select #(
     .NUM_LANES  (NUM_LANES),
     .PICK_COPIES(PICK_COPIES)
-  ) dut (
-    .clk          (clk),
-    .core_reset   (core_reset),
-    .pick_valid   (pick_valid),
-    .pick_queue   (pick_queue),
-    .slot_valid   (slot_valid),
-    .slot_queue   (slot_queue),
-    .slot_index   (slot_index),
-    .select_valid (select_valid),
-    .select_queue (select_queue),
-    .select_index (select_index),
-    .restart_valid(restart_valid),
-    .restart_queue(restart_queue)
-  );
+  ) dut (.*);
 
   // INPUTS THE ENGINE CAN GIVE
   // The copies of the picked queue come from equal registers, and every slot of
