@@ -20,24 +20,27 @@ proc marker_nets {report} {
     return [dict keys $nets]
 }
 
-set block [ord::get_db_block]
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
-for {set round 1} {$round <= 3} {incr round} {
-    set names [marker_nets $report]
-    if {[llength $names] == 0} {
-        break
-    }
-    set ripped 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr ripped
+proc route_markers {report stem label} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 3} {incr round} {
+        set names [marker_nets $report]
+        if {[llength $names] == 0} {
+            break
         }
+        set ripped 0
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr ripped
+            }
+        }
+        puts "$label round $round: $ripped of [llength $names] nets with markers ripped up"
+        set report $::env(REPORTS_DIR)/$stem$round.rpt
+        detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
     }
-    puts "Route ECO round $round: $ripped of [llength $names] nets with markers ripped up"
-    set report $::env(REPORTS_DIR)/5_route_drc_eco$round.rpt
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
 }
+
+route_markers $::env(REPORTS_DIR)/5_route_drc.rpt 5_route_drc_eco "Route ECO"
 
 source [file join [file dirname [info script]] route_hold.tcl]

@@ -52,21 +52,7 @@ global_route -end_incremental
 
 set report $::env(REPORTS_DIR)/5_route_drc_hold.rpt
 detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-for {set round 1} {$round <= 3} {incr round} {
-    set names [marker_nets $report]
-    if {[llength $names] == 0} {
-        break
-    }
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "Hold ECO round $round: [llength $names] nets with markers routed again"
-    set report $::env(REPORTS_DIR)/5_route_drc_hold$round.rpt
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-}
+route_markers $report 5_route_drc_hold "Hold ECO"
 
 # Timing after the ECO
 extract_parasitics -ext_model_file $::env(RCX_RULES)
