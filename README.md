@@ -13,7 +13,8 @@ The picture is the final DEF as `make final` draws it (`scripts/layout_image.tcl
 
 The design is **not signed off**. The RTL is frozen at commit f3d0161, and the layout
 figures below come from the flow of commit 9a00ee9 on it, unless a row names another
-commit. The table gives each target against its latest measured figure and the run
+commit. The flow of commit a5b3589, which only regroups the route step's script,
+rebuilds the same routed netlist. The table gives each target against its latest measured figure and the run
 that made it.
 
 | Target | Specification | Measured | Run |
