@@ -184,15 +184,31 @@ as built, so that the port budgets count from the mean clock arrival. Setup
 is then repaired on the tree's own latencies, and hold over both corners, in
 place of the stock repair of the step.
 
-Each clock gate drives a few hundred registers across the spine, so the tree
-builder sets its clock pin about 200 ps ahead of the registers that launch
-its enable, and the enable loses that much of the period. Setup repair after
-the tree holds ``scan_en`` at 0, as sign-off does in the functional mode, and
-may resize the gates. Copies of the gates
-placed by their registers would put the clock pins deeper, but their enables
-then fan out across the spine and lose more than the copies gain, so the
-gates are left as the RTL has them. The clock step reports the gates' enable
-and test enable checks apart from the register ends.
+Each clock gate drives a few hundred registers, so the tree builder sets its
+clock pin about 150 ps ahead of them, and its enable loses that much of the
+period. The placer times with ideal clocks and does not see it. Left to
+itself, it put each lane's port and command gates, and the logic from
+``cmd_ready`` to their enables, beside the lane's port-valid register, about
+150 um north of the port registers that the gates clock and of the
+``cmd_ready`` pins on the south edge. The enable path then crossed more than
+300 um of wire, and the gates needed four buffers ahead of their clock pins,
+which set the port registers 111 ps after the mean clock arrival, against the
+specification's port window of 45 ps. So after global placement
+(``flow/gate_enables.tcl``) each gate whose enable an input port reaches
+through logic alone goes to the middle of the registers it clocks, and the
+cells on those paths go to the gate. This moves five gates: the two lanes'
+port and command gates and the reorder buffer's port gate.
+
+Setup repair after the tree holds ``scan_en`` at 0, as sign-off does in the
+functional mode, and may resize the gates, though not into the DC gates,
+whose enable setup is about 85 ps at the slow corner against 45 to 50 ps for
+the others. A gate whose enable still misses then gets buffers ahead of its
+clock pin, one at a time, unless the port registers behind it would then
+clock more than 25 ps after the mean (``PORT_SKEW_BUDGET``). Copies of the
+gates placed by their registers would put the clock pins deeper, but their
+enables then fan out across the spine and lose more than the copies gain, so
+the gates are left as the RTL has them. The clock step reports the gates'
+enable and test enable checks apart from the register ends.
 
 Stations
 --------

@@ -61,6 +61,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_hold.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0
+# A clock gate that is delayed to meet its enable's setup keeps the port
+# registers behind it within this many picoseconds of the mean clock arrival,
+# against the specification's port window of 45 ps (cts_hold.tcl).
+export PORT_SKEW_BUDGET = 25
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

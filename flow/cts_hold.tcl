@@ -119,32 +119,122 @@ report_worst_slack -max -digits 1
 
 # CLOCK GATE SKEW
 # A gate's enable is timed to the gate's own clock pin, which the tree sets
-# about 200 ps ahead of the registers behind it. A gate whose enable still
-# misses after repair gets up to four buffers in front of its clock pin, about
-# 15 ps each at the slow corner, which move the gate and its registers later
-# together. The registers' own paths then go through repair again. The lane's
-# command and port gates need it most, because their enables follow cmd_ready.
+# about 150 ps ahead of the registers behind it. A gate whose enable still
+# misses after repair gets buffers in front of its clock pin, one at a time
+# while it misses, each about 25 ps at the slow corner, which move the gate
+# and its registers later together. The lane's command and port gates need it
+# most, because their enables follow cmd_ready.
+# Registers on port paths must clock within 45 ps of the mean arrival over all
+# registers (the specification's port window), and the port registers behind
+# the lanes' port gates broke it by 66 ps when these buffers were counted from
+# the slack alone. A gate that clocks a port register therefore takes no
+# buffer that would set the latest of them more than PORT_SKEW_BUDGET after
+# the mean; the margin under 45 ps is for the routed wires. The registers'
+# own paths then go through repair again.
+set port_skew_budget $::env(PORT_SKEW_BUDGET)
+set port_registers [dict create]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk pclk scan_en test_mode}} {
+        lappend data_inputs $port
+    }
+}
+# Names are compared without the escapes that the database keeps.
+foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells] {
+    dict set port_registers [string map {\\ {}} [get_full_name $cell]] 1
+}
+foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+    dict set port_registers [string map {\\ {}} [get_full_name $cell]] 1
+}
+puts "Port registers: [dict size $port_registers]"
+
+# Clock pins of the port registers that a gate's output reaches through the
+# buffers of its tree
+proc gated_port_clock_pins {inst port_registers} {
+    set pins {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[[$load getMaster] isSequential]} {
+                    if {[dict exists $port_registers [string map {\\ {}} [$load getName]]]} {
+                        lappend pins [sta::db_to_sta_pin [$load findITerm CLK]]
+                    }
+                } elseif {[set output [$load findITerm Y]] ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $pins
+}
+
+# The window counts from arrivals midway between early and late, and the late
+# arrival at the slow corner is the constraints' late derate of 1.05 above that.
+proc latest_arrival {pins} {
+    set latest -1e30
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return [expr {$latest / 1.05}]
+}
+
+proc enable_slack {gate} {
+    return [get_property [get_pins -of_objects $gate -filter "lib_pin_name == ENA"] slack_max]
+}
+
 set skewed 0
+set corners [lmap scene [sta::scenes] {$scene name}]
+set mean [mean_clock_arrival clk [expr {"slow" in $corners ? "slow" : [lindex $corners 0]}]]
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-    set slack [get_property [get_pins -of_objects $gate -filter "lib_pin_name == ENA"] slack_max]
+    set slack [enable_slack $gate]
     if {$slack eq "" || $slack >= 0} {
         continue
     }
-    set stages [expr {min(4, int(ceil(-$slack / 15.0)))}]
     set inst [$block findInst [get_full_name $gate]]
     lassign [$inst getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
+    set port_pins [gated_port_clock_pins $inst $port_registers]
+    set stages 0
+    set stop "enable met"
+    while {[enable_slack $gate] < 0} {
+        if {$stages == 4} {
+            set stop "four buffers"
+            break
+        }
         set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
         set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $clock_net -load_pins $clock_pin \
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $clock_net -load_pins $clock_pin \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name gate_skew_$skewed -net_name gate_skew_$skewed
+            -buffer_name gate_skew_$skewed -net_name gate_skew_$skewed]
+        estimate_parasitics -placement
+        if {[llength $port_pins] > 0 && [latest_arrival $port_pins] > $mean + $port_skew_budget} {
+            # Taken back: the gate's port registers would leave the window.
+            set buffer_inst [$block findInst [get_full_name $buffer]]
+            set input_net [[$buffer_inst findITerm A] getNet]
+            set output_net [[$buffer_inst findITerm Y] getNet]
+            set clock_iterm [$inst findITerm CLK]
+            $clock_iterm disconnect
+            $clock_iterm connect $input_net
+            odb::dbInst_destroy $buffer_inst
+            odb::dbNet_destroy $output_net
+            estimate_parasitics -placement
+            set stop "port window"
+            break
+        }
         incr skewed
+        incr stages
     }
-    puts [format "Clock gate %s: enable slack %.1f ps, %d buffers before its clock pin" [get_full_name $gate] $slack $stages]
+    puts [format "Clock gate %s: enable slack %.1f ps, %d buffers before its clock pin, now %.1f ps (%s); %d port registers behind it, latest at %s ps against a mean of %.1f" \
+        [get_full_name $gate] $slack $stages [enable_slack $gate] $stop [llength $port_pins] \
+        [expr {[llength $port_pins] ? [format %.1f [latest_arrival $port_pins]] : "-"}] $mean]
 }
 if {$skewed > 0} {
-    estimate_parasitics -placement
     repair_timing -setup
     report_worst_slack -max -digits 1
 }

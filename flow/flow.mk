@@ -18,8 +18,10 @@ DESIGN_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(PROJECT_R
 
 # The platform sets its own list, so the flow gets this one on its command line.
 # Unlike the platform's, it lets repair resize the clock gates, whose enable
-# checks are among the tightest after the tree.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+# checks are among the tightest after the tree, but not into the DC gates,
+# whose enable setup is about 85 ps at the slow corner against 45 to 50 ps for
+# the others (Liberty's tables at 20 to 40 ps of slew).
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICG*DC*
 
 STOCK_FLOW = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_MAKE_DIR)/config.mk \
@@ -77,7 +79,7 @@ $(STAMPS)/pins.stamp: FORCE
 	$(call write_stamp,$(FLOW_MAKE_DIR)/pins.tcl)
 
 $(STAMPS)/stations.stamp: FORCE
-	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,stations.tcl stations_release.tcl))
+	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,stations.tcl stations_release.tcl gate_enables.tcl))
 
 $(STAMPS)/report.stamp: FORCE
 	$(call write_stamp,$(FLOW_MAKE_DIR)/report_place.tcl $(FUNCTIONAL_SDC))
