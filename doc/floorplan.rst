@@ -178,6 +178,11 @@ register leaf and fed from the net above that leaf, so the memory sits at the
 registers' depth. A memory clock pin takes 25 fF, and two of them hung on a
 leaf net slowed its edge past 300 ps. ``pclk`` gets a small tree of its own from its pin.
 
+Before the tree, the net between each port other than the clocks and the
+buffer that placement put on it is marked to be left as it is. Setup repair
+after the tree had once taken out the buffer of ``cmd_ready[1]`` to gain on
+the path to the lane's clock gates, and the port then drove logic directly.
+
 Clock wires are estimated on M4 and M5, the layers the tree is routed on.
 After the tree the functional constraints are read again with the tree marked
 as built, so that the port budgets count from the mean clock arrival. Setup
@@ -196,7 +201,8 @@ which set the port registers 111 ps after the mean clock arrival, against the
 specification's port window of 45 ps. So after global placement
 (``flow/gate_enables.tcl``) each gate whose enable an input port reaches
 through logic alone goes to the middle of the registers it clocks, and the
-cells on those paths go to the gate. This moves five gates: the two lanes'
+cells on those paths go to the gate, all but the port's own buffer, which
+stays at its pin. This moves five gates: the two lanes'
 port and command gates and the reorder buffer's port gate.
 
 Setup repair after the tree holds ``scan_en`` at 0, as sign-off does in the

@@ -3,7 +3,8 @@
 # that feeds the leaf buffer of the ungated register tree nearest to it, so
 # the memory sits at the depth of the registers. A memory clock pin takes
 # 25 fF, two of them more than a whole leaf of registers, so hanging them on
-# a leaf net itself slowed its edge past 300 ps.
+# a leaf net itself slowed its edge past 300 ps. The tree builder may use a
+# pair of inverters in place of a buffer, so both lead up the ungated tree.
 set block [ord::get_db_block]
 
 proc ungated_net {net} {
@@ -19,7 +20,7 @@ proc ungated_net {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set master [[[$iterm getInst] getMaster] getName]
-                if {[regexp {^(BUF|HB)} $master]} {
+                if {[regexp {^(BUF|HB|INV)} $master]} {
                     set kind [ungated_net [[[$iterm getInst] findITerm A] getNet]]
                 }
             }

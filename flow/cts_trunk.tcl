@@ -115,3 +115,21 @@ foreach buffer $trunk {
 }
 puts [format "Clock trunk: %d buffers over %.0f um from (%.1f, %.1f) to (%.1f, %.1f), %d sinks on %s" \
     [expr {$stages + 1}] $length $pin_x $pin_y $target_x $target_y $sinks $net_name]
+
+# PORT NETS
+# Each switching port keeps the buffer that placement put on it. Setup repair
+# after the tree once took out the buffer of cmd_ready[1] to gain on the path
+# to the lane's clock gates, and the port then drove logic directly, which
+# sign-off's electrical check fails. The net between each port and its buffer
+# is left as it is from here on. The clocks' nets are not, since the tree
+# builds on them.
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [$bterm getName] in {clk pclk}} {
+        continue
+    }
+    $net setDoNotTouch 1
+    incr kept
+}
+puts "Port nets kept as they are: $kept"

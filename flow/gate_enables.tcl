@@ -10,7 +10,8 @@
 # arrival against a window of 45 ps.
 # Here, after global placement, each gate whose enable an input port reaches
 # through logic alone goes to the middle of the registers it clocks, and the
-# cells on those paths go to the gate. Legalisation then sets them around it.
+# cells on those paths go to the gate, all but the port's own buffer.
+# Legalisation then sets them around it.
 # The same cells' other loads are registers, which have the cycle from the mean
 # clock arrival, not from the gate's early one.
 set block [ord::get_db_block]
@@ -21,6 +22,18 @@ set core_inputs [get_ports {axi_* page_* cmd_* prog_*}]
 set from_inputs [dict create]
 foreach cell [get_fanout -from $core_inputs -only_cells] {
     dict set from_inputs [get_full_name $cell] 1
+}
+
+# A port's own buffer stays at its pin. Moved with the rest once, it was gone
+# from the final netlist, and cmd_ready drove logic by the gate directly.
+proc port_buffer {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc placed_point {inst} {
@@ -35,7 +48,8 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
     set cone {}
     foreach cell [get_fanin -to $enable -only_cells] {
         set name [get_full_name $cell]
-        if {$name ne "" && [dict exists $from_inputs $name] && ![get_property $cell is_sequential]} {
+        if {$name ne "" && [dict exists $from_inputs $name] && ![get_property $cell is_sequential]
+            && ![port_buffer [$block findInst $name]]} {
             lappend cone $name
         }
     }
