@@ -2,11 +2,16 @@ read_db $::env(PLACED_DB)
 
 # DROPPED PORTS
 # Ports that the layout adds, and the RTL has no function for, leave this copy.
+# The layout marks the ports' nets not to be touched, which this copy, never
+# written back, lifts first.
 set block [ord::get_db_block]
 set dropped 0
 foreach bterm [$block getBTerms] {
     foreach pattern $::env(NETLIST_DROPPED_PORTS) {
         if {[string match $pattern [$bterm getName]]} {
+            if {[$bterm getNet] ne "NULL"} {
+                [$bterm getNet] setDoNotTouch 0
+            }
             odb::dbBTerm_destroy $bterm
             incr dropped
             break
