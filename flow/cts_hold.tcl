@@ -77,7 +77,18 @@ dict for {memory pins} $memory_pins {
             set best_distance $distance
         }
     }
-    set buffer [odb::dbInst_create $block [$best getMaster] memory_clock_buffer_$count]
+    # The nearest leaf's cell, but at least BUFx8 for one clock pin and BUFx12f
+    # for two: a leaf drives some 15 fF of register pins and a memory clock
+    # pin takes 25 fF, and a BUFx3 taken from a light leaf gave its memory
+    # 62 ps of clock slew at TT, over the 60 ps allowed.
+    set master [$best getMaster]
+    set floor [expr {[llength $pins] > 1 ? "BUFx12f_ASAP7_75t_R" : "BUFx8_ASAP7_75t_R"}]
+    regexp {^BUFx(\d+)} [$master getName] -> drive
+    regexp {^BUFx(\d+)} $floor -> floor_drive
+    if {$drive < $floor_drive} {
+        set master [[ord::get_db] findMaster $floor]
+    }
+    set buffer [odb::dbInst_create $block $master memory_clock_buffer_$count]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     set clock_net [odb::dbNet_create $block memory_clock_$count]
