@@ -205,7 +205,7 @@ positions above match the plan for them. The rest still differ:
 * The progress port registers and stations stand together in the lower spine
   east of the lanes (x = 140 to 192 um), from the south edge up to the top
   row, rather than the port registers at the pins and the stations below the
-  progress unit. Their pin segment has 57 ps of slack.
+  progress unit. Their pin segment has 45.6 ps of slack.
 * The page request register spreads from the top row to the north band
   (y = 197 to 315 um) rather than standing in the band.
 
@@ -235,11 +235,12 @@ repeaters are every buffer and inverter on the segment, so hold buffers and
 the inverter behind each QN-only flop count too. The longest hop is the
 largest distance from a driver to its farthest load on the segment.
 
-The figures below come from the final database of `grid-lanes2`_, with
-the parasitics extracted from its detailed wires. Every segment keeps to its
-layers and has positive slack, the least 42 ps on the command pins. The
-drain out of the reorder buffer has no repeater on its 205 um, which its
-359 ps of slack allows.
+The figures below come from the final database of `gates-lanes2`_ (flow of
+commit fcfac71), as ``make targets`` measured it in CI's clean build of that
+commit, with the parasitics extracted from its detailed wires. Every segment
+keeps to its layers and has positive slack, the least 45.6 ps on the
+progress pins. The drain out of the reorder buffer has no repeater on its
+205 um, which its 345 ps of slack allows.
 
 .. list-table::
    :header-rows: 1
@@ -257,110 +258,110 @@ drain out of the reorder buffer has no repeater on its 205 um, which its
    * - AXI R
      - north pins to the R port register
      - 512
-     - 239.7
+     - 223.2
      - M5
-     - M4 25%, M5 75%, M6 0%, M7 0%
-     - 2,758
-     - 16
+     - M4 30%, M5 70%, M6 0%
+     - 2,965
+     - 18
      - pass
    * - Drain
      - reorder buffer to side station
      - 1,024
-     - 358.9
+     - 344.6
      - M4, M6
-     - M4 47%, M5 17%, M6 33%, M7 4%
+     - M4 48%, M5 16%, M6 32%, M7 3%
      - 0
      - 205
      - pass
    * - Drain
      - side station to bank-row station
      - 1,024
-     - 265.7
+     - 259.0
      - M5, M7
-     - M4 8%, M5 55%, M6 4%, M7 34%
-     - 1,808
-     - 122
+     - M4 8%, M5 54%, M6 4%, M7 35%
+     - 1,486
+     - 114
      - pass
    * - Drain
      - bank-row station to the SRAM write pins
      - 2,048
-     - 227.6
+     - 134.4
      - M5, M7
-     - M4 5%, M5 38%, M6 18%, M7 38%
-     - 4,540
+     - M4 6%, M5 37%, M6 18%, M7 40%
+     - 4,958
      - 172
      - pass
    * - Bank read
      - SRAM read pins to bank read register
      - 1,920
-     - 541.7
+     - 535.7
      - M4
-     - M4 100%, M5 0%
-     - 246
-     - 11
+     - M4 100%, M5 0%, M6 0%
+     - 462
+     - 6
      - pass
    * - Bank read
      - bank read register to lane queue
      - 3,840
-     - 101.6
+     - 119.1
      - M5, M6
-     - M4 21%, M5 24%, M6 36%, M7 19%
-     - 5,419
-     - 140
+     - M4 21%, M5 23%, M6 36%, M7 21%
+     - 5,168
+     - 141
      - pass
    * - Command
      - lane to command and port registers
      - 1,012
-     - 154.2
+     - 215.1
      - M4, M5
-     - M4 26%, M5 53%, M6 10%, M7 10%
-     - 5,130
-     - 105
+     - M4 19%, M5 60%, M6 11%, M7 11%
+     - 1,210
+     - 100
      - pass
    * - Command
      - port register to south pins
      - 512
-     - 42.1
+     - 106.3
      - M5, M7
-     - M4 14%, M5 43%, M6 4%, M7 38%
-     - 1,013
-     - 141
+     - M4 12%, M5 45%, M6 3%, M7 40%
+     - 1,012
+     - 135
      - pass
    * - Progress
      - south pins to port register
      - 380
-     - 57.1
+     - 45.6
      - M5, M7
-     - M4 16%, M5 40%, M6 10%, M7 34%
-     - 898
-     - 136
+     - M4 15%, M5 41%, M6 10%, M7 34%
+     - 1,372
+     - 113
      - pass
    * - Progress
      - port register to station and the progress unit
      - 428
-     - 92.4
+     - 104.6
      - M5, M7
-     - M4 33%, M5 41%, M6 14%, M7 12%
-     - 720
-     - 120
+     - M4 31%, M5 38%, M6 14%, M7 17%
+     - 722
+     - 100
      - pass
    * - Page request
      - fault unit to request register
      - 143
-     - 127.2
+     - 107.5
      - M6, M7
-     - M4 25%, M5 19%, M6 25%, M7 31%
-     - 458
-     - 112
+     - M4 28%, M5 22%, M6 21%, M7 29%
+     - 476
+     - 108
      - pass
    * - Page request
      - request register to east pins
      - 128
-     - 97.5
+     - 109.4
      - M4, M6
-     - M4 67%, M5 9%, M6 23%, M7 1%
-     - 168
-     - 87
+     - M4 63%, M5 8%, M6 27%, M7 3%
+     - 158
+     - 96
      - pass
 
 What the global route shows:
@@ -383,3 +384,4 @@ What the global route shows:
 .. _grt-lanes2: ../runs/grt-lanes2.rst
 .. _route-lanes2: ../runs/route-lanes2.rst
 .. _grid-lanes2: ../runs/grid-lanes2.rst
+.. _gates-lanes2: ../runs/gates-lanes2.rst

@@ -175,7 +175,9 @@ root. The memories' clock pins are taken off the clock before the tree is
 built, so there is no separate memory tree. Afterwards each memory gets a
 buffer of its own at its clock pins, of the same cell as the nearest ungated
 register leaf and fed from the net above that leaf, so the memory sits at the
-registers' depth. A memory clock pin takes 25 fF, and two of them hung on a
+registers' depth. The cell is at least BUFx8 for one clock pin and BUFx12f
+for two: a BUFx3 from a light leaf once gave a memory 62 ps of clock slew at
+TT, over the 60 ps allowed. A memory clock pin takes 25 fF, and two of them hung on a
 leaf net slowed its edge past 300 ps. ``pclk`` gets a small tree of its own from its pin.
 
 Before the tree, the net between each port other than the clocks and the

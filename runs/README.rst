@@ -31,6 +31,7 @@ Run                                      Stage         WNS     TNS         Hold 
 `grid-lanes2`_, new grid, final          final         +19.6   0           +1.0     9         0        not run
 `grid-lanes2`_, route hold ECO, final    final         +23.1   0           +5.6     9         0        22,194
 `signoff-grid-lanes2`_, same layout      sign-off      +33.4   0           +5.4     9         0        22,194
+`gates-lanes2`_, final                   final         +42.4   0           +10.0    10        0        21,737
 =======================================  ============  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
@@ -47,3 +48,4 @@ Run                                      Stage         WNS     TNS         Hold 
 .. _signoff-lanes2: signoff-lanes2.rst
 .. _grid-lanes2: grid-lanes2.rst
 .. _signoff-grid-lanes2: signoff-grid-lanes2.rst
+.. _gates-lanes2: gates-lanes2.rst
