@@ -12,34 +12,38 @@ one flat ASAP7 block at 1.11 GHz with 32 SRAM macros.
 The picture is the final DEF as `make final` draws it (`scripts/layout_image.tcl`).
 
 The design is **not signed off**. The RTL is frozen at commit f3d0161, and the layout
-figures below come from the flow of commit 9a00ee9 on it, unless a row names another
-commit. The flow of commit a5b3589, which only regroups the route step's script,
-rebuilds the same routed netlist. The table gives each target against its latest measured figure and the run
-that made it.
+figures below come from the flow of commit fcfac71 on it, unless a row names another
+commit. The commits after fcfac71 change only documents and log excerpts. The table
+gives each target against its latest measured figure and the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput at two lanes | at least 2.0 descriptors per cycle | 2.000 | sign-off bench, `+test=workload` |
 | R beat to bank write | at most 6 cycles | 5 cycles | `make latency` |
 | Prefetch read to `cmd_valid` | at most 9 cycles | 7 cycles | `make latency` |
-| Restart select | one cycle, register to register | one register stage (26 of 26 result bits), setup slack +47.1 ps, no exception; its result proved against a reference | `make targets`, `make restart-select-proof` |
-| Core clock, SS and FF | setup and hold met at 1.11 GHz | sign-off: setup +33.4 ps, hold +5.4 ps, both modes, every corner | `runs/signoff-grid-lanes2.rst` |
-| Cells | about 80,000 | 118,645 synthesised, 144,247 placed, 161,072 final (taps and fill apart) | `runs/grid-lanes2.rst`, `make targets` |
-| SLVT share | at most 35% | 10.6% | `make targets` |
-| Outline | 2:3 at 58% | core 224.21 x 336.15 um, die 228.54 x 340.65 um, 65.0% final | `doc/plan.rst`, section RTL freeze |
-| Routing | signals M1 to M7, no violation | 0 router markers; global route ends 9 tracks over its derated capacity | `runs/grid-lanes2.rst` |
-| Static IR drop | at most 3% a rail | VDD 2.63%, VSS 1.78% worst with points along the straps under each pad; VDD 4.22% and VSS 3.14% with one point a pad | `runs/signoff-grid-lanes2.rst`, `doc/power.rst` |
-| Sign-off | SIGNOFF PASS | not passed: mutants open (25 of 30, bar 26); clocks fails on the port registers' skew (111 ps at SS, limit 45); record has no figures file yet | `runs/signoff-grid-lanes2.rst` |
+| Restart select | one cycle, register to register | one register stage (26 of 26 result bits), setup slack +61.0 ps, no exception; its result proved against a reference | `make targets`, `make restart-select-proof` |
+| Core clock, SS and FF | setup and hold met at 1.11 GHz | sign-off: setup +40.8 ps (func, SS), hold +9.7 ps (func, FF), both modes, every corner | `runs/signoff-gates-lanes2.rst` |
+| Cells | about 80,000 | 118,645 synthesised, 144,486 placed, 154,662 final (taps and fill apart) | `runs/gates-lanes2.rst`, `make targets` |
+| SLVT share | at most 35% | 10.1% | `make targets` |
+| Outline | 2:3 at 58% | core 224.21 x 336.15 um, die 228.54 x 340.65 um, 64.4% final | `doc/plan.rst`, section RTL freeze; `make targets` |
+| Routing | signals M1 to M7, no violation | 0 router markers; global route ends 10 tracks over its derated capacity | `runs/gates-lanes2.rst` |
+| Static IR drop | at most 3% a rail | VDD 2.63% (18.4 mV), VSS 1.85% (12.9 mV) worst with points along the straps under each pad; VDD 4.22% and VSS 3.14% with one point a pad (earlier layout) | `runs/signoff-gates-lanes2.rst`, `doc/power.rst` |
+| Sign-off | SIGNOFF PASS | not passed: mutants open (25 of 30, bar 26); clocks, sdc, constrained, exceptions, routing, goals and record had no verdict yet | `runs/signoff-gates-lanes2.rst` |
+
+Figures from `make targets`, `make clock-report`, the scan flush and equivalence come
+from CI's clean build of commit fcfac71, whose routed netlist is identical to the one
+that sign-off judged.
 
 ### Sign-off
 
-The whole sign-off ran in one run on the final database of `runs/grid-lanes2.rst`
-(`signoff run signoff/urmia_cse.toml -j 8`). The record is
-`runs/signoff-grid-lanes2.rst`.
+The whole sign-off ran in one run on the final database of `runs/gates-lanes2.rst`
+(`signoff run signoff/urmia_cse.toml -j 8 --record`), started at 03:28 on commit
+fcfac71; when this was written it had not ended. The record is
+`runs/signoff-gates-lanes2.rst`.
 
 | Check | Result |
 |---|---|
-| Timing, both modes, SS, TT and FF, extracted, 5% OCV | pass: setup +33.4 ps (func, SS), hold +5.4 ps (FF); 36 of 36 items |
+| Timing, both modes, SS, TT and FF, extracted, 5% OCV | pass: setup +40.8 ps (func, SS), hold +9.7 ps (func, FF); 36 of 36 items |
 | Electrical, corner and parasitic checks | electrical 13 of 13, corners 11 of 11, parasitics 3 of 3 |
 | Equivalence and RTL checks | equiv 6 of 6, rtl 7 of 7 (`scan_en` at 0) |
 | Crossings | pass, 7 of 7 |
@@ -47,13 +51,11 @@ The whole sign-off ran in one run on the final database of `runs/grid-lanes2.rst
 | Mutants | open: 25 of 30 over all modules (bar 26); control logic passes with 18 of 20 |
 | Placement, grid, macros, structure, size, design | all pass |
 | LVS | pass, 7 of 7 (wiring traced to the cells' pins; the kit has no LVS deck) |
-| DRC | pass, 3 of 3, on 161 of the die's 805 windows |
-| Power | pass, 4 of 4: 271.7 mW on the sustained workload at TT, with the specification's 69.2 mW of macro power |
-| Static IR drop | pass: VDD 2.63% and VSS 1.78% worst |
-| Clocks | fail, 13 of 16: skew of the lanes' port registers 111 ps at SS, 78 at TT and 58 at FF, against 45 |
-| SDC, constrained, exceptions, goals | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, goals 1 of 1 |
-| Routing | pass, 6 of 6: no router marker, open, short or wire outside the die |
-| Record | error: `runs/signoff.csv` holds no row yet, which a run with `--record` writes |
+| DRC | pass, 3 of 3 |
+| Power | pass, 4 of 4 on the sustained workload at TT |
+| Static IR drop | pass: VDD 2.63% and VSS 1.85% worst |
+| Clocks, SDC, constrained, exceptions | no verdict yet: the slow corner's timing audits, which they wait for, were still running when this was written |
+| Routing, goals, record | no verdict yet, for the same reason |
 | Levels, faults, antenna, frozen, rebuilt | not applicable |
 
 Every miss is in `signoff/pending` with its figure and cause.
@@ -80,50 +82,50 @@ Closed, with the runs named above:
   that its registered index is the oldest in-flight index of the picked queue
   (104 s; `doc/testplan.rst`, section Restart select proof).
 - The flow at full size to GDS in about ten minutes of layout at eight threads:
-  stations in their pin channels, memories on the register tree, 16 scan chains, a
-  hold and slew ECO on the extracted routes, no router marker, setup and hold met in
-  the flow's final report (+23.1 ps, +5.6 ps).
+  stations in their pin channels, clock gates with an input in their enable placed
+  by their registers, memories on the register tree, 16 scan chains, a hold and slew
+  ECO on the extracted routes, no router marker, setup and hold met in the flow's
+  final report (+42.4 ps, +10.0 ps).
+- The port registers' clock skew: the lanes' port gates and their enable logic now
+  stand by their registers at the south edge rather than 150 um north of them, and
+  no gate needs a delayed clock (`runs/gates-lanes2.rst`).
 - The supply grid: six-row via stacks that keep M6 within its width rule, M8 and M9
   straps of 1.7 um at 5.4 um, and a grid of six M5 pairs over each regfile
   (`runs/grid-lanes2.rst`).
 - The scan flush through all 16 chains (25,091 flops) on the final database.
 - Equivalence of the routed netlist with the RTL, with `scan_en` at 0 and the scan
-  outputs removed (36 s).
+  outputs removed (55 s).
 - The bus plan: every segment of the six wide buses keeps to its layers, stays off the
-  keep-out on M1 to M5 and has positive slack, the least 42 ps (`doc/bus_plan.rst`).
+  keep-out on M1 to M5 and has positive slack, the least 45.6 ps (`doc/bus_plan.rst`).
 - Clock figures at every sink, one corner a session (`make clock-report`): register
-  latency 419.2 to 574.6 ps at SS and 232.4 to 317.1 ps at FF, the widest spread being
-  the use of skew at the lanes' command and port clock gates; memory clocks
-  347.2 to 482.7 ps at SS; clock slew at most 67.1 ps.
+  latency 441.6 to 495.9 ps at SS and 246.2 to 279.6 ps at FF; memory clocks 366.9 to
+  491.0 ps at SS; clock slew at most 57.4 ps at SS.
+- CI: 13 steps passed from a clean clone of commit fcfac71 with an empty HOME in
+  45 minutes.
 
 Open, each in `signoff/pending` or below with its figure:
 
-- Sign-off has not passed. The whole run took 190 minutes in one go, and every check
-  has a verdict. Three miss:
-  - Mutants, as below, in `signoff/pending`.
-  - Clocks: the lanes' command and port registers behind their clock gates clock up
-    to 111 ps after the mean of the port registers at SS, against 45 ps, because
-    the gates are delayed so that their enables meet setup. The three rows were
-    added to `signoff/pending` after the run. The fix is in the clock tree or in
-    the RTL path from `cmd_ready` to the gates' enables, and needs the layout and
-    sign-off again.
-  - Record: `runs/signoff.csv` was never written; a whole run with `--record` makes
-    it.
+- Sign-off has not passed. The whole run on this layout had passed 21 checks, with
+  mutants open as below, when this was written; clocks, sdc, constrained,
+  exceptions, routing, goals and record were still waiting for the slow corner's
+  timing audits, so they have no verdict here and `runs/signoff.csv` was not
+  written.
 - The single-point IR run of review finding R15 misses the 3% limit: VDD 4.22% at the
-  page-request table and VSS 3.14% at a memory clock buffer in the north band. It is a
+  page-request table and VSS 3.14% at a memory clock buffer in the north band, on the
+  layout of `runs/grid-lanes2.rst`; it was not run again on this layout. It is a
   bound for pads that join only the middle of one strap, not the configuration that
   signs the block off (`doc/power.rst`).
 - Mutants: sign-off's check catches 25 of 30 over all modules (83.3%, bar 85%); the
   control-logic draw passes with 18 of 20. The five survivors over all modules cannot
   be seen at the ports, so 25 is the most this draw allows (`doc/testplan.rst`,
   section Mutants). A well-founded attempt that fails is listed there.
-- Global route ends 9 tracks over its derated capacity (63 before the new grid), on
-  M6 edges beside the via stacks over the memory columns' edges. Detailed routing
-  was started on it, although the plan asks for none, and finished with no marker.
-  The `grt` target still fails on it.
-- The VDD drop is over the 2.5% that the plan keeps as margin, at the page-request
-  table in the die's north-east corner, which no VDD pad of the assumed bump array
-  reaches.
+- Global route ends 10 tracks over its derated capacity, one track on each of ten
+  gcells, six of them on M6 beside the via stacks over the memory columns' edges.
+  Detailed routing was started on it, although the plan asks for none, and finished
+  with no marker. The `grt` target still fails on it.
+- The VDD drop, 2.63%, is over the 2.5% that the plan keeps as margin, at the
+  page-request table in the die's north-east corner, which no VDD pad of the assumed
+  bump array reaches.
 - Review finding R1: twelve queues in lockstep reach 1.990 descriptors per cycle and
   eight reach 1.757, short of 2.0.
 - Cell count: 118,645 synthesised cells against the 80,000 estimate, above the
@@ -131,8 +133,12 @@ Open, each in `signoff/pending` or below with its figure:
 - Weaknesses found along the way: the scan flush runs without delays; the rtl check
   rests 4 of 80,658 compare points on random simulation; the restart select proof
   assumes the window of eight that the fault unit keeps, and does not show it; the
-  route step's hold repair pads every path under 4 ps and added 946 cells for one
-  path that missed; two mutant catches rest on cases with hand-picked queues.
+  route step's hold repair pads every path under 4 ps and added 1,001 cells where no
+  path missed; two mutant catches rest on cases with hand-picked queues; the port
+  register and memory clock slew figures of `runs/gates-lanes2.rst` come from a
+  scratch timing script outside the repository, and only sign-off judges them; the
+  clock gates' move after placement is written for gates whose enables an input
+  reaches through logic alone, and was seen on five gates only.
 
 ## Building and testing
 
