@@ -24,8 +24,9 @@ foreach cell [get_fanout -from $core_inputs -only_cells] {
     dict set from_inputs [get_full_name $cell] 1
 }
 
-# A port's own buffer stays at its pin. Moved with the rest once, it was gone
-# from the final netlist, and cmd_ready drove logic by the gate directly.
+# A port's own buffer stays at its pin. What kept the buffer in the netlist is
+# the mark on the port nets before the tree (cts_trunk.tcl): without it,
+# repair after the tree took the buffer of cmd_ready[1] out wherever it stood.
 proc port_buffer {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
