@@ -4,7 +4,7 @@
 # the registers of one level only.
 set corner $::env(CLOCK_CORNER)
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set corner_key [dict get {slow SS fast FF} $corner]
+set corner_key [dict get {slow SS typical TT fast FF} $corner]
 
 # LIBRARIES
 foreach flavour {RVT LVT SLVT} {
@@ -31,6 +31,63 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     set parasitics "estimated from placement"
 }
 puts "corner $corner, parasitics $parasitics"
+
+# PORT REGISTERS
+# Registers that capture from a data input or launch to an output. Their
+# arrivals are taken midway between early and late and compared with the mean
+# over every register of their clock, the reference of the port budgets.
+set port_registers [dict create]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk pclk scan_en test_mode}} {
+        lappend data_inputs $port
+    }
+}
+foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells] {
+    dict set port_registers [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+    dict set port_registers [get_full_name $cell] 1
+}
+
+proc middle_arrival {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+proc port_figures {clock corner pins port_registers} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [middle_arrival $pin]}]
+    }
+    set mean [expr {$total / [llength $pins]}]
+    set count 0
+    set earliest 1e30
+    set latest -1e30
+    foreach pin $pins {
+        if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+            continue
+        }
+        incr count
+        set offset [expr {[middle_arrival $pin] - $mean}]
+        if {$offset < $earliest} {
+            set earliest $offset
+            set early_pin [get_full_name $pin]
+        }
+        if {$offset > $latest} {
+            set latest $offset
+            set late_pin [get_full_name $pin]
+        }
+    }
+    if {$count == 0} {
+        puts "FAIL clock $clock: no port register found"
+        return 1
+    }
+    puts [format "clock %s corner %s port registers %d mean %.1f offset min %.1f max %.1f" \
+        $clock $corner $count $mean $earliest $latest]
+    puts "  earliest $early_pin"
+    puts "  latest $late_pin"
+    return 0
+}
 
 # FIGURES BY CLOCK
 # Registers and memories are reported apart, because each memory hangs on a
@@ -89,6 +146,7 @@ foreach clock {clk pclk} {
         }
     }
     incr failures [sink_figures $clock $corner registers $registers]
+    incr failures [port_figures $clock $corner $registers $port_registers]
     if {$clock eq "clk"} {
         incr failures [sink_figures $clock $corner memories $memories]
     }

@@ -256,7 +256,7 @@ CLOCK_DB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/
 CLOCK_SPEF ?= $(if $(findstring 6_final,$(CLOCK_DB)),$(FLOW_RESULTS)/6_final.spef)
 
 clock-report: $(CLOCK_DB)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 		CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) FUNCTIONAL_SDC=$(FUNCTIONAL_SDC) \
 		$(PNR_COMMAND) $(FLOW_MAKE_DIR)/clock_report.tcl > $(FLOW_REPORTS)/clock_$$corner.log 2>&1 \
 			|| { tail -20 $(FLOW_REPORTS)/clock_$$corner.log; exit 1; }; \
