@@ -32,6 +32,7 @@ Run                                      Stage         WNS     TNS         Hold 
 `grid-lanes2`_, route hold ECO, final    final         +23.1   0           +5.6     9         0        22,194
 `signoff-grid-lanes2`_, same layout      sign-off      +33.4   0           +5.4     9         0        22,194
 `gates-lanes2`_, final                   final         +42.4   0           +10.0    10        0        21,737
+`signoff-gates-lanes2`_, same layout     sign-off      +40.8   0           +9.7     10        0        21,737
 =======================================  ============  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
@@ -49,3 +50,4 @@ Run                                      Stage         WNS     TNS         Hold 
 .. _grid-lanes2: grid-lanes2.rst
 .. _signoff-grid-lanes2: signoff-grid-lanes2.rst
 .. _gates-lanes2: gates-lanes2.rst
+.. _signoff-gates-lanes2: signoff-gates-lanes2.rst
