@@ -28,7 +28,7 @@ gives each target against its latest measured figure and the run that made it.
 | Outline | 2:3 at 58% | core 224.21 x 336.15 um, die 228.54 x 340.65 um, 64.4% final | `doc/plan.rst`, section RTL freeze; `make targets` |
 | Routing | signals M1 to M7, no violation | 0 router markers; global route ends 10 tracks over its derated capacity | `runs/gates-lanes2.rst` |
 | Static IR drop | at most 3% a rail | VDD 2.63% (18.4 mV), VSS 1.85% (12.9 mV) worst with points along the straps under each pad; VDD 4.22% and VSS 3.14% with one point a pad (earlier layout) | `runs/signoff-gates-lanes2.rst`, `doc/power.rst` |
-| Sign-off | SIGNOFF PASS | not passed: mutants open (25 of 30, bar 26); clocks, sdc, constrained, exceptions, routing, goals and record had no verdict yet | `runs/signoff-gates-lanes2.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, none fails, mutants open (25 of 30, bar 26) | `runs/signoff-gates-lanes2.rst` |
 
 Figures from `make targets`, `make clock-report`, the scan flush and equivalence come
 from CI's clean build of commit fcfac71, whose routed netlist is identical to the one
@@ -36,10 +36,12 @@ that sign-off judged.
 
 ### Sign-off
 
-The whole sign-off ran in one run on the final database of `runs/gates-lanes2.rst`
-(`signoff run signoff/urmia_cse.toml -j 8 --record`), started at 03:28 on commit
-fcfac71; when this was written it had not ended. The record is
-`runs/signoff-gates-lanes2.rst`.
+The whole sign-off ran alone in one run on the final database of
+`runs/gates-lanes2.rst`, rebuilt from a clean build directory on commit d52835e with
+the same routed netlist as fcfac71 (`signoff run signoff/urmia_cse.toml -j 8
+--record`, 188 minutes). Its verdict is SIGNOFF OPEN: 27 checks pass, none fails, and
+mutants are open. The record is `runs/signoff-gates-lanes2.rst`, and its figures are
+in `runs/signoff.csv`.
 
 | Check | Result |
 |---|---|
@@ -53,9 +55,11 @@ fcfac71; when this was written it had not ended. The record is
 | LVS | pass, 7 of 7 (wiring traced to the cells' pins; the kit has no LVS deck) |
 | DRC | pass, 3 of 3 |
 | Power | pass, 4 of 4 on the sustained workload at TT |
-| Static IR drop | pass: VDD 2.63% and VSS 1.85% worst |
-| Clocks, SDC, constrained, exceptions | no verdict yet: the slow corner's timing audits, which they wait for, were still running when this was written |
-| Routing, goals, record | no verdict yet, for the same reason |
+| Static IR drop | pass: VDD 2.63% and VSS 1.85% worst; power 269.8 mW on the sustained workload |
+| Clocks | pass, 16 of 16: clk port skew 27.2 ps at SS, 21.0 at TT, 16.5 at FF (at most 45); clock slew 32.9 ps at TT |
+| SDC, constrained, exceptions | pass: 21 of 21, 19 of 19, 3 of 3 |
+| Routing, goals | pass: 6 of 6 (no marker, open or short), 1 of 1 |
+| Record | not applicable: 23 figures written to `runs/signoff.csv` |
 | Levels, faults, antenna, frozen, rebuilt | not applicable |
 
 Every miss is in `signoff/pending` with its figure and cause.
@@ -105,14 +109,11 @@ Closed, with the runs named above:
 
 Open, each in `signoff/pending` or below with its figure:
 
-- Sign-off has not passed. The whole run on this layout had passed 21 checks, with
-  mutants open as below, when this was written; clocks, sdc, constrained,
-  exceptions, routing, goals and record were still waiting for the slow corner's
-  timing audits, so they have no verdict here and `runs/signoff.csv` was not
-  written.
+- Sign-off has not passed: the whole run gives SIGNOFF OPEN, with mutants its only
+  open check and no failed check.
 - The single-point IR run of review finding R15 misses the 3% limit: VDD 4.22% at the
   page-request table and VSS 3.14% at a memory clock buffer in the north band, on the
-  layout of `runs/grid-lanes2.rst`; it was not run again on this layout. It is a
+  layout of `runs/grid-lanes2.rst`; it was not run again on this layout for lack of time. It is a
   bound for pads that join only the middle of one strap, not the configuration that
   signs the block off (`doc/power.rst`).
 - Mutants: sign-off's check catches 25 of 30 over all modules (83.3%, bar 85%); the
@@ -136,7 +137,7 @@ Open, each in `signoff/pending` or below with its figure:
   route step's hold repair pads every path under 4 ps and added 1,001 cells where no
   path missed; two mutant catches rest on cases with hand-picked queues; the port
   register and memory clock slew figures of `runs/gates-lanes2.rst` come from a
-  scratch timing script outside the repository, and only sign-off judges them; the
+  scratch timing script outside the repository; `make clock-report` now reports them, and sign-off's clocks check passes on them; the
   clock gates' move after placement is written for gates whose enables an input
   reaches through logic alone, and was seen on five gates only.
 
