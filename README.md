@@ -13,8 +13,8 @@ The picture is the final DEF as `make final` draws it (`scripts/layout_image.tcl
 
 The design is **not signed off**. The RTL is frozen at commit f3d0161, and the layout
 figures below come from the flow of commit fcfac71 on it, unless a row names another
-commit. The commits after fcfac71 change only documents and log excerpts. The table
-gives each target against its latest measured figure and the run that made it.
+commit. The commits after fcfac71 change only documents, log excerpts, the sign-off
+record and the clock report's lines (d52835e). The table gives each target against its latest measured figure and the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,8 +54,8 @@ in `runs/signoff.csv`.
 | Placement, grid, macros, structure, size, design | all pass |
 | LVS | pass, 7 of 7 (wiring traced to the cells' pins; the kit has no LVS deck) |
 | DRC | pass, 3 of 3 |
-| Power | pass, 4 of 4 on the sustained workload at TT |
-| Static IR drop | pass: VDD 2.63% and VSS 1.85% worst; power 269.8 mW on the sustained workload |
+| Power | pass, 4 of 4: 269.8 mW on the sustained workload at TT |
+| Static IR drop | pass: VDD 2.63% and VSS 1.85% worst |
 | Clocks | pass, 16 of 16: clk port skew 27.2 ps at SS, 21.0 at TT, 16.5 at FF (at most 45); clock slew 32.9 ps at TT |
 | SDC, constrained, exceptions | pass: 21 of 21, 19 of 19, 3 of 3 |
 | Routing, goals | pass: 6 of 6 (no marker, open or short), 1 of 1 |
@@ -105,7 +105,8 @@ Closed, with the runs named above:
   latency 441.6 to 495.9 ps at SS and 246.2 to 279.6 ps at FF; memory clocks 366.9 to
   491.0 ps at SS; clock slew at most 57.4 ps at SS.
 - CI: 13 steps passed from a clean clone of commit fcfac71 with an empty HOME in
-  45 minutes.
+  45 minutes, and from one of commit d52835e in 29 minutes with the same routed
+  netlist.
 
 Open, each in `signoff/pending` or below with its figure:
 
@@ -113,8 +114,8 @@ Open, each in `signoff/pending` or below with its figure:
   open check and no failed check.
 - The single-point IR run of review finding R15 misses the 3% limit: VDD 4.22% at the
   page-request table and VSS 3.14% at a memory clock buffer in the north band, on the
-  layout of `runs/grid-lanes2.rst`; it was not run again on this layout for lack of time. It is a
-  bound for pads that join only the middle of one strap, not the configuration that
+  layout of `runs/grid-lanes2.rst`; it was not run again on this layout for lack
+  of time. It is a bound for pads that join only the middle of one strap, not the configuration that
   signs the block off (`doc/power.rst`).
 - Mutants: sign-off's check catches 25 of 30 over all modules (83.3%, bar 85%); the
   control-logic draw passes with 18 of 20. The five survivors over all modules cannot
@@ -137,8 +138,8 @@ Open, each in `signoff/pending` or below with its figure:
   route step's hold repair pads every path under 4 ps and added 1,001 cells where no
   path missed; two mutant catches rest on cases with hand-picked queues; the port
   register and memory clock slew figures of `runs/gates-lanes2.rst` come from a
-  scratch timing script outside the repository; `make clock-report` now reports them, and sign-off's clocks check passes on them; the
-  clock gates' move after placement is written for gates whose enables an input
+  scratch timing script outside the repository; `make clock-report` now reports
+  them, and sign-off's clocks check passes on them; the clock gates' move after placement is written for gates whose enables an input
   reaches through logic alone, and was seen on five gates only.
 
 ## Building and testing
