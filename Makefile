@@ -86,11 +86,17 @@ ci:
 	done
 
 # FULL SIGN-OFF (outside CI)
-# Every result is rebuilt to GDS, the own checks run on it, and then the whole
-# sign-off. The checks all run before the verdict, so one miss hides no other.
-SIGNOFF_OWN_CHECKS = latency four-state-reset restart-select-proof coverage scan-flush targets clock-report power-sources
+# Every result is rebuilt to GDS, then each own check and the whole sign-off run
+# in turn. A miss is only noted on the way, so one miss hides no other, and the
+# recipe fails at the end with the list.
+SIGNOFF_OWN_CHECKS = equiv-final latency four-state-reset restart-select-proof coverage scan-flush targets \
+	clock-report power-sources
 
 signoff: final
-	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_final
-	$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/urmia_cse
+	@failed=""; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/urmia_cse || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every own check passed"
