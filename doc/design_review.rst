@@ -24,7 +24,7 @@ test plan) or the flow run that covers it.
      - 8-entry lane queue, entries reserved at grant
      - ``workload`` (64 queues, 2.000) and ``lockstep`` (12 queues in step,
        1.990, still short of 2.0; 8 queues in step, 1.757 at an 18-cycle
-       turnaround and 1.993 at 6, limited by 8 commands in flight a queue)
+       turnaround and 1.993 at 6, limited by 8 commands in flight a queue; see Lockstep throughput below)
    * - R2
      - Doorbells through the APB handshake take 4 ``pclk``, so rings of 64 cap the
        block at about 1.44 descriptors per cycle.
@@ -185,4 +185,63 @@ the final database of ``runs/grid-lanes2.rst``:
 * R15: the IR results with pad points and with single points are in the power
   note (``doc/power.rst``).
 
-The lockstep figures of R1 fall short of 2.0 and stay open.
+Lockstep throughput (R1)
+------------------------
+
+Twelve queues in lockstep, six a lane, stay at 1.990 descriptors per cycle,
+inside the conditions of the interface note. The first reading was that every
+queue stands at the same ring index, so the two lanes meet in the same
+prefetch bank. We probed the lanes in the 6,000-cycle window of the
+``lockstep`` run, and the figures point elsewhere:
+
+* Every queue stands at seven of its eight commands ahead of its completion
+  index, so the pick reads one descriptor at a time. Two-descriptor reads are
+  15% of the requests.
+* 14% of the reads are refused, by a drain write that the pick could not
+  see or by the other lane. The drain writes two of the eight banks in every
+  cycle at full rate.
+* A refused single read leaves the lane queue without a descriptor for one
+  cycle. Decode stood empty with a descriptor arriving 30 times in lane 0 and
+  24 times in lane 1, which is the 0.5% lost.
+
+A ninth command in flight would give the pick room for pairs, but the bench's
+reference model fails it at once, because the interface note allows eight a
+queue. Three changes to the RTL were measured in scratch builds of the bench,
+none of them in the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - ``workload``
+     - Lockstep, 12 queues
+     - 8 queues
+     - 8 queues, turnaround 6
+   * - Frozen RTL
+     - 2.000
+     - 1.990
+     - 1.757
+     - 1.993
+   * - 1. Bank of a slot offset by twice the queue number, so the two lanes'
+       queues at one index read different banks
+     - 1.998
+     - 1.992
+     - 1.759
+     - 1.992
+   * - 2. Pick prefers a queue that can read two descriptors
+     - 1.999
+     - 1.999
+     - 1.753
+     - 1.994
+   * - 3. Both
+     - 1.999
+     - 1.993
+     - 1.752
+     - 1.994
+
+The bank offset removes the refusals between lanes (refused reads fell from
+14.4% to 13.4%) but not those by the drain, and it costs the 64-queue
+workload its 2.000, which is a sign-off goal. Preferring pairs nearly closes
+lockstep but loses the same cycle in the workload. None was kept, and the
+lockstep figure stays open at 1.990 with this cause. The 8-queue runs have four
+queues a lane, fewer than the six that the interface note requires.
