@@ -234,7 +234,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(STOCK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL DATABASE AND GDS
-final: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png
+final: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png $(FLOW_REPORTS)/6_final_floorplan.png
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.stamp
 	$(STOCK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -248,6 +248,15 @@ $(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/image.stamp
 	openroad -exit -no_init $(PROJECT_ROOT)/scripts/layout_image.tcl > $(FLOW_REPORTS)/6_final_image.log 2>&1 \
 		|| { tail -20 $(FLOW_REPORTS)/6_final_image.log; rm -f $@; exit 1; }
 	test -s $@
+
+# Memories, keep-out, cell density and stations, without wires. It takes a few
+# seconds, so it is drawn again whenever the script is newer.
+FLOORPLAN_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef \
+	fakeregfile_128x64.lef fakeregfile_64x64.lef)
+
+$(FLOW_REPORTS)/6_final_floorplan.png: $(FLOW_RESULTS)/6_final.odb $(PROJECT_ROOT)/scripts/floorplan_image.py
+	python3 $(PROJECT_ROOT)/scripts/floorplan_image.py $(FLOW_RESULTS)/6_final.def $@ --lef $(FLOORPLAN_LEFS)
 
 # CLOCK TREE FIGURES
 # Insertion delay, skew and slew at every sink, one corner a session, on the
