@@ -33,6 +33,7 @@ Run                                      Stage         WNS     TNS         Hold 
 `signoff-grid-lanes2`_, same layout      sign-off      +33.4   0           +5.4     9         0        22,194
 `gates-lanes2`_, final                   final         +42.4   0           +10.0    10        0        21,737
 `signoff-gates-lanes2`_, same layout     sign-off      +40.8   0           +9.7     10        0        21,737
+`grt-lanes2-clear`_, no memory stacks    global route  +20.8   0           +10.1    2         not run  not run
 =======================================  ============  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
@@ -51,3 +52,4 @@ Run                                      Stage         WNS     TNS         Hold 
 .. _signoff-grid-lanes2: signoff-grid-lanes2.rst
 .. _gates-lanes2: gates-lanes2.rst
 .. _signoff-gates-lanes2: signoff-gates-lanes2.rst
+.. _grt-lanes2-clear: grt-lanes2-clear.rst
