@@ -66,6 +66,7 @@ self-test: build/latency/files.f $(FLOW_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory coverage-self-test
 	$(MAKE) --no-print-directory four-state-reset-self-test
 	$(MAKE) --no-print-directory restart-select-proof-self-test
+	$(MAKE) --no-print-directory window-check-self-test
 	$(MAKE) --no-print-directory power-self-test
 	@echo "self-test: every check failed on its bad inputs as it must"
 
@@ -74,11 +75,11 @@ equiv-final: final
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_final
 
 # CONTINUOUS INTEGRATION
-# Thirteen steps, one make call each, so that the checks after the flow find
+# Fourteen steps, one make call each, so that the checks after the flow find
 # the final database. The flow runs at full size through detailed routing to
 # GDS.
-CI_STEPS = signoff-ci latency coverage four-state-reset restart-select-proof final equiv-final early check-floorplan \
-	scan-flush targets clock-report self-test
+CI_STEPS = signoff-ci latency coverage four-state-reset restart-select-proof window-check final equiv-final early \
+	check-floorplan scan-flush targets clock-report self-test
 
 ci:
 	for step in $(CI_STEPS); do \
@@ -89,8 +90,8 @@ ci:
 # Every result is rebuilt to GDS, then each own check and the whole sign-off run
 # in turn. A miss is only noted on the way, so one miss hides no other, and the
 # recipe fails at the end with the list.
-SIGNOFF_OWN_CHECKS = equiv-final latency four-state-reset restart-select-proof coverage scan-flush targets \
-	clock-report power-sources
+SIGNOFF_OWN_CHECKS = equiv-final latency four-state-reset restart-select-proof window-check coverage scan-flush \
+	scan-flush-timed targets clock-report power-sources
 
 signoff: final
 	@failed=""; \

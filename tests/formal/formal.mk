@@ -51,3 +51,63 @@ restart-select-proof-self-test: $(foreach mutant,$(RESTART_SELECT_MUTANTS),$(FOR
 	    || { echo "restart-select-proof-self-test: $$mutant did not fail the proof"; exit 1; }; \
 	done
 	@echo "restart-select-proof-self-test: the proof failed on every patched copy as it must"
+
+# SLOT WINDOW IN THE BENCH
+# The proof above assumes that a queue's slots lie within 8 ring indices, and
+# tb/window_checks.sv checks it on the slot table in every bench run. The checker
+# reads the RTL's hierarchy, so it stays out of the bench that sign-off also runs
+# on the netlist, and a copy of the bench with it added is built here.
+WINDOW_BUILD := build/verify/window
+WINDOW_BENCH_FILES := $(filter-out tb/urmia_cse_tb.sv tb/window_checks.sv,$(TB_FILES)) tb/window_checks.sv
+WINDOW_SELF_TEST_RUN := test=single_queue
+
+.PHONY: window-check window-check-self-test
+
+$(WINDOW_BUILD)/urmia_cse_tb.sv: tb/urmia_cse_tb.sv
+	mkdir -p $(dir $@)
+	sed -e '/^  \/\/ PORT RULES$$/i\  window_checks u_window (.clk(clk), .core_running(core_running));\n' $< > $@
+	grep -q "window_checks u_" $@
+
+# The slot index of every odd ring index moves by 16, which the lookup on index
+# bits 3:0 does not see but which breaks the window of any queue with two
+# commands in flight.
+$(WINDOW_BUILD)/bad/cse_fault.sv: rtl/cse_fault.sv
+	mkdir -p $(dir $@)
+	sed -e 's/slot_index\[slot\] <= alloc_index\[lane\];/slot_index[slot] <= alloc_index[lane] ^ {alloc_index[lane][0], 4'"'"'b0000};/' $< > $@
+	! cmp -s $< $@
+
+$(WINDOW_BUILD)/good/obj/$(TB_TOP): $(WINDOW_BUILD)/urmia_cse_tb.sv $(WINDOW_BENCH_FILES) $(wildcard tb/*.svh) $(TB_DESIGN_FILES)
+	mkdir -p $(dir $@)
+	$(SIM_VERILATOR) -j $(TB_THREADS) --top-module $(TB_TOP) -I$(TB_INCLUDE) \
+	  $(TB_DESIGN_FILES) $(WINDOW_BENCH_FILES) $< --Mdir $(dir $@) -o $(TB_TOP) > $(WINDOW_BUILD)/good/build.log 2>&1 \
+	  || (tail -40 $(WINDOW_BUILD)/good/build.log; exit 1)
+
+$(WINDOW_BUILD)/bad/obj/$(TB_TOP): $(WINDOW_BUILD)/urmia_cse_tb.sv $(WINDOW_BUILD)/bad/cse_fault.sv $(WINDOW_BENCH_FILES) $(wildcard tb/*.svh) $(TB_DESIGN_FILES)
+	mkdir -p $(dir $@)
+	$(SIM_VERILATOR) -j $(TB_THREADS) --top-module $(TB_TOP) -I$(TB_INCLUDE) \
+	  $(subst rtl/cse_fault.sv,$(WINDOW_BUILD)/bad/cse_fault.sv,$(TB_DESIGN_FILES)) $(WINDOW_BENCH_FILES) $< \
+	  --Mdir $(dir $@) -o $(TB_TOP) > $(WINDOW_BUILD)/bad/build.log 2>&1 \
+	  || (tail -40 $(WINDOW_BUILD)/bad/build.log; exit 1)
+
+# Every run of the run list must pass with the checker in place.
+window-check: $(WINDOW_BUILD)/good/obj/$(TB_TOP)
+	@mkdir -p $(WINDOW_BUILD)/good/logs
+	@failed=0; \
+	for run in $(TB_RUNS); do \
+	  log=$(WINDOW_BUILD)/good/logs/$$run.log; \
+	  $< +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" $$log; then \
+	    echo "pass $$run"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$run"; grep -m 3 -e "BENCH FAIL" -e "%Error" $$log; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+window-check-self-test: $(WINDOW_BUILD)/bad/obj/$(TB_TOP)
+	@mkdir -p $(WINDOW_BUILD)/bad/logs
+	@log=$(WINDOW_BUILD)/bad/logs/$(WINDOW_SELF_TEST_RUN).log; \
+	$< +$$(echo $(WINDOW_SELF_TEST_RUN) | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	grep -m 1 "BENCH FAIL: slots of queue" $$log \
+	  || { echo "window-check-self-test: the checker did not fire on the moved slot indices"; tail -5 $$log; exit 1; }
+	@echo "window-check-self-test: the checker failed the moved slot indices as it must"
