@@ -52,3 +52,39 @@ scan-flush-self-test: scan-inputs
 		grep "^SCAN FAIL" $$log; \
 	done
 	@echo "scan-flush-self-test: the flush failed every broken netlist as it must"
+
+# TIMED FLUSH
+# The routed database is timed at one corner a session with its SPEF in shift
+# mode. SS takes the late delays of its file and FF the early ones.
+SCAN_SPEF ?= $(dir $(abspath $(SCAN_DB)))6_final.spef
+SCAN_SHIFT_SDC = $(PROJECT_ROOT)/constraints/urmia_cse_shift.sdc
+SCAN_CORNERS = SS:max FF:min
+
+.PHONY: scan-flush-timed
+
+scan-flush-timed: scan-inputs
+	@test -s $(SCAN_SPEF) || { echo "no parasitics at $(SCAN_SPEF)"; exit 1; }
+	@failed=0; \
+	for case in $(SCAN_CORNERS); do \
+		corner=$${case%%:*}; delays=$${case##*:}; \
+		sdf=$(SCAN_BUILD)/$$corner.sdf; log=$(SCAN_BUILD)/flush_$$corner.log; \
+		report=$(SCAN_BUILD)/checks_$$corner.tsv; \
+		start=$$(date +%s); rm -f $$sdf $$report; \
+		SDF_CORNER=$$corner SDF_DB=$(abspath $(SCAN_DB)) SDF_SPEF=$(SCAN_SPEF) \
+		SHIFT_SDC=$(SCAN_SHIFT_SDC) SDF_FILE=$$sdf \
+		$(SCAN_SDF_COMMAND) $(SCAN_SOURCE)/write_sdf.tcl > $(SCAN_BUILD)/sdf_$$corner.log 2>&1 \
+			|| { tail -5 $(SCAN_BUILD)/sdf_$$corner.log; exit 1; }; \
+		test -s $$sdf || { echo "no delays written at $$corner"; exit 1; }; \
+		$(SCAN_SIM_COMMAND) -f $(SCAN_BUILD)/files.f $(SCAN_BUILD)/netlist.v --top scan_flush_tb \
+			+chains=$(SCAN_CHAIN_RECORD) $(call SCAN_SDF_OPTIONS,$$delays,$$sdf,$$report) > $$log 2>&1; \
+		status=$$?; \
+		grep -E "^SCAN|$(SCAN_SDF_SUMMARY)" $$log | cut -c 1-240; \
+		violations=$$(( $$(cat $$report 2>/dev/null | wc -l) - 1 )); \
+		echo "timed scan flush at $$corner ($$delays delays): $$violations timing-check violations, $$(( $$(date +%s) - start )) s"; \
+		if [ $$status -eq 0 ] && grep -q "^SCAN PASS chains=16 " $$log && grep -Eq "$(SCAN_SDF_CLEAN)" $$log \
+			&& [ $$violations -eq 0 ]; then :; else \
+			failed=1; echo "timed scan flush FAILED at $$corner"; \
+			if [ $$violations -gt 0 ]; then cut -f 2-4 $$report | tail -n +2 | sort | uniq -c; fi; \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ]
