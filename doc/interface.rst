@@ -60,6 +60,11 @@ sides, and neither domain leaves reset until both sides have cleared it. Both do
 leave reset at most 8 ``pclk`` cycles after the later of ``rst_n`` and ``presetn`` is
 released.
 
+In operation the crossings make no assumption on the ratio of the two clocks. With
+``clk`` slower than ``pclk`` doorbells can reach the FIFO faster than the core takes
+them, and each is still carried out exactly once. The reset timings above in ``pclk``
+cycles hold for the ``clk`` period given in the table.
+
 APB port
 --------
 

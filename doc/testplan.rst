@@ -189,7 +189,9 @@ two clocks never share an edge.
        resumed from large saved counts. Every queue, eight at a time, disabled
        while its page request is out, once with a restart set of one command
        and once with a set of eight and two more descriptors landed, with
-       ``axi_arready`` held low while the doorbells are rung.
+       ``axi_arready`` held low while the doorbells are rung. The reissue
+       behind a full port and the FAULTs waiting for their turn run on fixed
+       queues and again on queues drawn from the seed.
      - Fault counts per scenario, resume addresses of every reissue, error
        codes 3 and 1, idle status, 16 DONEs and 64 free slots after the
        failed responses, the stalled command held until taken and then
@@ -209,7 +211,11 @@ two clocks never share an edge.
        reads going on, the second with APB quiet after an enable and the
        third with doorbells and writes going on. Ten APB resets stepped by
        1 ns across a ``pclk`` period during doorbells. Two overlapping resets
-       with ``rst_n`` falling 3 and 12 ns before ``presetn`` rises.
+       with ``rst_n`` falling 3 and 12 ns before ``presetn`` rises. Four pairs
+       of joint resets, the second starting 1 to 10 ns after the core leaves
+       the first. An APB reset in test mode at an unlisted address drawn from
+       the seed. Eight queues given 12 descriptors each in doorbells of 1 to 3
+       while ``clk`` runs at 40 ns.
      - Every completed doorbell carried out once (completion indices), a
        queue enabled just before a core reset reads disabled after it, no
        command offered in the first 30 cycles after the 8-cycle reset with
@@ -539,8 +545,8 @@ registered result matches a reference search one cycle after every pick, at
 at the queue's completion index and takes the first of the next 8 ring
 indices that a slot of the queue holds. The proof assumes that the pick copies
 are equal and that every slot of the picked queue lies within 8 of the
-completion index, which the fault unit's window keeps but the proof does not
-show. It leaves ``select_index`` unchecked when the queue has no slot in
+completion index, which the proof itself does not show (see Slot window
+check below). It leaves ``select_index`` unchecked when the queue has no slot in
 flight, where the specification says nothing. The prover runs with a 900 s
 limit, and a timeout or an undecided result fails the target. It took 104 s.
 
@@ -548,6 +554,45 @@ limit, and a timeout or an undecided result fails the target. It took 104 s.
 copies of the module (a look-ahead in place of the look-back, a look-back of
 one position, and swapped upper index bits). Each ended in a counterexample
 at the first step.
+
+Slot window check
+~~~~~~~~~~~~~~~~~
+
+The window that the proof assumes is checked in the bench, on the engine as a
+whole, because the ring indices of new slots come from the lanes and the
+fault unit only stores them. ``tb/window_checks.sv`` reads ``slot_valid``,
+``slot_queue`` and ``slot_index`` of ``dut.u_fault`` at every falling edge of
+``clk`` while the core is surely out of reset. For every queue, the ring
+indices held by its valid slots must fit in 8 consecutive values modulo 32,
+which is the condition that the proof places on the picked queue for some
+completion index. A miss fails the run with ``BENCH FAIL: slots of
+queue``. The checker reads the RTL hierarchy, so it is left out of netlist
+runs.
+
+``make window-check`` builds the bench with the checker and runs the whole
+run list. Until the bench instantiates it, the target adds the instance to a
+copy of the bench in its build folder. All twelve runs passed on the current
+RTL, and the target took 92 s, 13 s of it in the runs.
+
+``make window-check-self-test`` runs ``single_queue`` on a copy of
+``cse_fault`` in which every odd ring index is stored with bit 4 inverted.
+The lookup compares bits 3:0 only, so the engine runs on, but the checker
+must fail. It failed at 712 ns on queue 5, holding ring indices 0 and 17,
+and the target took 89 s with its build.
+
+Scan flush with delays
+----------------------
+
+``make scan-flush`` shifts every chain of the routed netlist without delays.
+``make scan-flush-timed`` repeats it with the delays of the routed database
+in mode ``shift``, at SS with the late delays and at FF with the early ones,
+and with the cell models' timing checks in place (``tests/scan/README.rst``,
+section Timed flush). On the final database of ``base_flow`` (lanes2) the
+data of all 16 chains was right at both corners, but the timing checks
+reported hold races on the scan inputs of flops in ``u_regs``, 444 at SS on
+six flops and 119 at FF on one, each 2 to 7 ps short. Static timing in mode
+``shift`` gives these pins 47 to 57 ps of hold slack at SS. The gap is not
+explained, so the target fails and the result is open.
 
 Mutants
 -------
@@ -579,11 +624,55 @@ this bench. Each checks a rule of the specification, not a detail of the RTL.
 * The reference model fails an ARID that is reused while a burst with that ID
   is outstanding, and it names each command field that differs from its
   descriptor, with the value seen and the value expected.
+* ``resets``: doorbells with a slow core clock. The specification now states
+  that the crossings make no assumption on the clock ratio in operation
+  (Urmia-CSE interface, Clocks and resets). Eight queues get 12 descriptors
+  each in doorbells of 1 to 3 while ``clk`` runs at 40 ns, four times the
+  ``pclk`` period, so the FIFO fills and later writes wait for room. Every
+  doorbell must be carried out exactly once, which the completion indices
+  and the reference model show, and the run fails if no doorbell waited.
+* ``resets``: four pairs of joint resets, the second starting 1 to 10 ns after
+  the core leaves the first, while the acknowledgement of the first is still
+  high. Both releases are held to the 8 ``pclk`` window at ``axi_rready``, and
+  the first read of ``ID`` afterwards must return its value without error.
+* ``faults``: the reissue behind a full port and the FAULTs waiting for their
+  turn run a second time on queues drawn from the seed (an even and an odd
+  queue from 44 to 63, and a block of eight starting at 48 or 56). The
+  hand-picked queues stay as the first pass. ``resets`` draws the unlisted
+  address of the APB reset in test mode from the seed (0x204 with the
+  default seed).
 
-The ``faults`` run now simulates about 103,000 ``clk`` cycles and
-``reenable`` about 33,000. Sign-off's bench check gives 23.7 s of simulation
-for the twelve runs, inside the 40 s that it allows (``--only bench`` on this
-bench).
+Sign-off's bench check gives 19.0 s of simulation for the twelve runs, inside
+the 40 s that it allows (``--only bench`` on this bench, 16 of 16 items
+passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Rule of the specification
+     - Result
+   * - Doorbells with a slow core clock
+     - A doorbell waits while the FIFO is full, and every accepted doorbell
+       is carried out exactly once. The crossings assume no clock ratio.
+     - Catches ``cse_async_fifo.sv:40``. With each bit of the full compare
+       inverted in turn, the run lost doorbells (queue 16 ended with 9 or 4
+       of 12 done) or read a descriptor that was never posted.
+   * - Joint resets back to back
+     - Both domains leave reset at most 8 ``pclk`` cycles after the later
+       release.
+     - Misses ``cse_reset_sync.sv:81``. The shorter ack timeout only makes
+       the core leave reset earlier, and the APB side stays cleared
+       throughout, so both releases keep the window.
+   * - First access after a joint reset
+     - The specification gives no bound on the completion of an access.
+     - Misses ``cse_handshake.sv:71``. The core serves the cleared request
+       before the APB side leaves reset, so the first read of ``ID`` took 5
+       ``pclk`` cycles with and without the mutant. No bound was added.
+   * - Queues and address from the seed
+     - As in the runs above
+     - With the default seed the address is 0x204, and
+       ``cse_reset_bypass.sv:14`` is still caught by ``resets``.
 
 .. list-table::
    :header-rows: 1
@@ -592,25 +681,26 @@ bench).
      - Bar
      - First run
      - Second run
+     - Third run
      - Now
    * - All modules
      - 26 of 30
      - 19 of 30 (63%)
      - 23 of 30 (77%)
      - 25 of 30 (83%)
+     - 26 of 30 (87%)
    * - Control logic
      - 14 of 20
      - 13 of 20 (65%)
      - 16 of 20 (80%)
      - 18 of 20 (90%)
+     - 18 of 20 (90%)
 
 The figures of the last column come from sign-off's ``--only mutants`` run on
-this bench (1,340 s at two workers). The last runs catch the reissue range
-compare of a disabled queue, the unallocated count's rewind in the other
-phase, the FAULT's station index while it waits for its turn, and the reset
-bypass in test mode. The figure over all modules stays below its bar. Its
-five survivors cannot be seen at the ports, so 25 of 30 is the most this draw
-allows.
+this bench (1,155 s at two workers), with both draws at their bars. The
+slow-clock doorbells catch the FIFO's full compare. The check itself still fails,
+because the pending row for the draw over all modules is now met and must be
+removed. Four survivors remain over all modules:
 
 .. list-table::
    :header-rows: 1
@@ -622,19 +712,14 @@ allows.
      - The timeout is used only when a joint reset starts while the ack of
        the one before is still high. The APB side then stays cleared
        throughout, and the specification allows the earlier core release
-       that follows.
-   * - ``cse_async_fifo.sv:40``, a bit of the doorbell FIFO's full compare
-       inverted
-     - The mutated compare raises the flag at three entries or at five,
-       depending on the read pointer, so a doorbell is lost only with four
-       already waiting. The FIFO never holds more than two or three, because
-       the core takes a doorbell within a few ``clk`` cycles and doorbells
-       are refused once the APB side sees a core reset.
+       that follows. Back-to-back joint resets keep the 8 ``pclk`` window
+       with and without it.
    * - ``cse_handshake.sv:71``, the answer toggle set to 1 at the clear
      - After a joint reset the core serves one request of its own, the
        cleared one, which reads ``ID``. No register changes, and the only
        trace is a later completion of the first access, which the
-       specification does not bound.
+       specification does not bound. In the back-to-back resets the request
+       is served before the APB side leaves reset, so no trace remains.
    * - ``cse_sram_rf64.sv:13``, the write clock of the restart-index table
        inverted
      - The entry is written at the select and read only at the page
@@ -670,15 +755,18 @@ In control logic two mutants survive:
 
 A weakness remains in the catch of the unallocated count: it rests on the
 passes with the later page response sampling the other phase, which a timing
-change in the RTL could move. The queues chosen for the new cases (27, 34 and
-40 to 47) and the unlisted address 0x020 are picked by hand.
+change in the RTL could move. The hand-picked queues (27, 34 and 40 to 47)
+are kept as the first pass and a drawn pass follows, so the catch no longer
+rests on one choice alone. The drawn passes were not judged against these
+mutants one by one.
 
 Status on the current RTL
 -------------------------
 
 On the frozen RTL of commit f3d0161 all twelve runs pass in the two-state
 simulator that sign-off uses and in the four-state one. Sign-off's bench check
-passes, with the bench simulating for 23.7 s of the 40 s that it allows. The
+passes, with the bench simulating for 19.0 s of the 40 s that it allows
+(``--only bench``, with the runs of the Mutants section). The
 coverage, reset check and mutant figures are in the sections above.
 
 Readings and limits
