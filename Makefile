@@ -12,6 +12,7 @@ include tests/formal/formal.mk
 include tests/scan/scan.mk
 include scripts/targets/targets.mk
 include scripts/power/power.mk
+include scripts/views/views.mk
 
 .PHONY: all model lint bench four-state latency signoff-ci early check-floorplan ci signoff self-test equiv-final
 
@@ -67,6 +68,7 @@ self-test: build/latency/files.f $(FLOW_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory four-state-reset-self-test
 	$(MAKE) --no-print-directory restart-select-proof-self-test
 	$(MAKE) --no-print-directory window-check-self-test
+	$(MAKE) --no-print-directory views-self-test
 	$(MAKE) --no-print-directory power-self-test
 	@echo "self-test: every check failed on its bad inputs as it must"
 
@@ -91,7 +93,7 @@ ci:
 # in turn. A miss is only noted on the way, so one miss hides no other, and the
 # recipe fails at the end with the list.
 SIGNOFF_OWN_CHECKS = equiv-final latency four-state-reset restart-select-proof window-check coverage scan-flush \
-	scan-flush-timed targets clock-report power-sources
+	scan-flush-timed targets clock-report power-sources views-check
 
 signoff: final
 	@failed=""; \
