@@ -66,18 +66,45 @@ row of pads, and the points must be generated again. ``make power-self-test``
 runs the generator on the placed DEF and then on a copy without the VSS
 straps on M9, where it must fail.
 
+The quadrant may place the block at any offset of its bump array, so ``make
+power-moved`` writes pad points for moved arrays as well, each into the
+``[power]`` table at the end of a configuration of its own. The generator's
+``--offset DX DY`` moves the pads of both rails, and ``--extra-pad NET X Y``
+adds one pad outside the array. Besides the three half-pitch moves we take
+the two offsets that leave one rail's nearest pad as far from the north-east
+corner as the die allows. There the pad column at x = 220.6 um overhangs the
+east edge and is left out, and the top row of that rail lies at y = 285.3 um,
+so its nearest pad sits at (170.6, 285.3) um. The fed cases add one pad of
+that rail in the die's north-east corner.
+
+==============  ============  =====================  ==========  ==========
+Case            Offset (um)   Extra pad (um)         VDD points  VSS points
+==============  ============  =====================  ==========  ==========
+Pad points      (0, 0)                               350         330
+Half pitch x    (25, 0)                              385         300
+Half pitch y    (0, 25)                              300         385
+Half pitch xy   (25, 25)                             330         350
+Corner VDD      (-4.4, 10.3)                         330         350
+Corner VSS      (20.6, 35.3)                         385         330
+Corner VDD fed  (-4.4, 10.3)  VDD at (220.5, 331.5)  340         350
+Corner VSS fed  (20.6, 35.3)  VSS at (220.5, 331.5)  385         345
+==============  ============  =====================  ==========  ==========
+
 Sign-off configurations
 -----------------------
 
-The main configuration includes the pad points. The second configuration,
-``signoff/urmia_cse.single.toml`` (``urmia_cse-single``), has the same limits,
-design, files, modes, macros and scan hold, with one point a pad. Only its ir
-check is meant to be run, and every other check belongs to the main
-configuration::
+The main configuration includes the pad points. The other configurations,
+``signoff/urmia_cse.single.toml`` (one point a pad) and
+``signoff/urmia_cse.half_x.toml``, ``half_y``, ``half_xy``, ``corner_vdd``,
+``corner_vss``, ``corner_vdd_fed`` and ``corner_vss_fed`` (pad points of a
+moved array), have the same limits, design, files, modes, macros and scan
+hold, and differ only in their generated ``[power]`` table. Only their power
+and ir checks are meant to be run, and every other check belongs to the main
+configuration. From the project's root::
 
-    signoff run signoff/urmia_cse.single.toml --only ir --out build/signoff/single
+    signoff run signoff/urmia_cse.half_x.toml --only power,ir -j 2 --out /var/cache/urmia_cse/h5/half_x
 
-Its copied tables must follow the main configuration when that changes. Both
+Their copied tables must follow the main configuration when that changes. All
 runs take sign-off's defaults for power: the ``func`` mode, the typical corner
 and the bench's ``+test=workload`` run, which is the sustained workload at two
 descriptors per cycle.
@@ -118,28 +145,88 @@ switching and 4.4 mW leakage. Over the core of 0.0754 mm\ :sup:`2` that is
 3.6 W/mm\ :sup:`2` with the specification's macro figures, against the 1.65 to
 1.8 W/mm\ :sup:`2` that the plan assumed (``runs/signoff-grid-lanes2.rst``).
 
-=============  ===========================  ==========  =====================  =====================
-Run            Configuration                Power (mW)  VDD drop               VSS drop
-=============  ===========================  ==========  =====================  =====================
-Pad points     ``urmia_cse.toml``           271.7       2.63% worst (18.4 mV)  1.78% worst (12.4 mV)
-Single points  ``urmia_cse.single.toml``    271.7       4.22% worst (29.6 mV)  3.14% worst (22.0 mV)
-=============  ===========================  ==========  =====================  =====================
+The IR cases below were run on the current final layout (``6_final.def``
+with MD5 ``9d96a1b6``), one run each of the case's configuration with
+``--only power,ir -j 2``, two runs side by side, each in 19 to 20 minutes.
+Every run reads 269.8 mW, the power of the whole sign-off run
+``runs/signoff-gates-lanes2.rst``, whose pad-point figures the first row
+gives.
+
+==============  ===============  ============  ===============  ============  =========
+Case            VDD drop         VDD worst at  VSS drop         VSS worst at  Within 3%
+==============  ===============  ============  ===============  ============  =========
+Pad points      2.63% (18.4 mV)  table         1.85% (12.9 mV)  hold          yes
+Half pitch x    1.57% (11.0 mV)  queue         3.12% (21.8 mV)  mcb1          no, VSS
+Half pitch y    2.84% (19.9 mV)  table         1.33% (9.3 mV)   tree          yes
+Half pitch xy   1.90% (13.3 mV)  mcb31         2.75% (19.2 mV)  mcb1          yes
+Single point    4.22% (29.6 mV)  table         3.13% (21.9 mV)  mcb29         no, both
+Corner VDD      3.68% (25.8 mV)  table         1.54% (10.8 mV)  table         no, VDD
+Corner VSS      1.51% (10.6 mV)  cell          3.59% (25.2 mV)  mcb1          no, VSS
+Corner VDD fed  2.59% (18.1 mV)  cell          1.54% (10.8 mV)  table         yes
+Corner VSS fed  1.51% (10.6 mV)  cell          2.59% (18.1 mV)  mcb29         yes
+==============  ===============  ============  ===============  ============  =========
+
+The places are:
+
+* table: the east macro of the page-request table,
+  ``u_fault.g_table[1].u_sram.u_macro`` at (222.2, 310.3) um;
+* mcb1, mcb29 and mcb31: the memory clock buffers ``memory_clock_buffer_1``
+  (216.3, 322.4), ``memory_clock_buffer_29`` (152.4, 322.4) and
+  ``memory_clock_buffer_31`` (184.8, 322.7), BUFx12f cells in the north band;
+* hold: the hold buffer ``hold37907`` (55.3, 322.4);
+* queue: the queue-state regfile ``u_fetch.g_qstate[1].u_sram.u_macro``
+  (125.9, 310.3);
+* tree: the clock buffer ``clkbuf_7_10__f_clk_trunk_032781`` (168.5, 205.2);
+* cell: ``_143692_`` (119.9, 322.1).
+
+==============  =================================  ==============================================
+Case            Configuration                      Folder (--out)
+==============  =================================  ==============================================
+Pad points      ``urmia_cse.toml``                 whole run of ``runs/signoff-gates-lanes2.rst``
+Half pitch x    ``urmia_cse.half_x.toml``          ``/var/cache/urmia_cse/h5/half_x``
+Half pitch y    ``urmia_cse.half_y.toml``          ``/var/cache/urmia_cse/h5/half_y``
+Half pitch xy   ``urmia_cse.half_xy.toml``         ``/var/cache/urmia_cse/h5/half_xy``
+Single point    ``urmia_cse.single.toml``          ``/var/cache/urmia_cse/h5/single``
+Corner VDD      ``urmia_cse.corner_vdd.toml``      ``/var/cache/urmia_cse/h5/corner_vdd``
+Corner VSS      ``urmia_cse.corner_vss.toml``      ``/var/cache/urmia_cse/h5/corner_vss``
+Corner VDD fed  ``urmia_cse.corner_vdd_fed.toml``  ``/var/cache/urmia_cse/h5/corner_vdd_fed``
+Corner VSS fed  ``urmia_cse.corner_vss_fed.toml``  ``/var/cache/urmia_cse/h5/corner_vss_fed``
+==============  =================================  ==============================================
+
+Each ran from the project's root as ``signoff run signoff/CONFIGURATION
+--only power,ir -j 2 --out FOLDER``.
 
 The first grid dropped 10.86% on VDD and 7.98% on VSS with one point a strap
 under each pad (``runs/signoff-lanes2.rst``). The new grid and the points along
-the straps bring both under the 3% limit (``runs/grid-lanes2.rst``). The worst
-point of VDD is the page-request table at the east end of the north band
-(222.2, 310.3 um), which lies 47 um from the nearest VDD pad, since the pad
-column at x = 225 um overhangs the die and is left out. VDD stays above the
-plan's 2.5% there.
+the straps bring both under the 3% limit (``runs/grid-lanes2.rst``).
+
+Every case over the limit has its worst point in the north band, and all but
+the single-point VSS figure in the north-east corner, at the page-request
+table or the memory clock buffer 12 um north of it. A pad must lie wholly on
+the die, so no pad of either rail is centred east of x = 220.5 um, and the
+rail whose lattice leaves that corner is fed from afar. A rail whose nearest
+pad lies 24 to 27 um from the table stays at or below 1.90%. With its nearest
+pad 48 to 49 um away (the assumed array and the three
+half-pitch moves), the far rail reads 2.63% to 3.12%, VSS being the weaker
+rail at the same distance. With its nearest pad 57 um away and its top row
+at y = 285.3 um (the corner offsets), it reads 3.59% to 3.68%, and the drop
+stays over 2.5% in the north band from x = 107 um east. M8 and M9 already take
+the widest straps that the 1 um spacing rule leaves on the 5.4 um pitch, so we
+do not propose a stronger grid for this. The fix is a feed of each rail at
+the north-east corner, stated as a requirement in the integration note
+(section Power). One more pad of the far rail in the die's north-east corner,
+centred at (220.5, 331.5) um, brings either corner offset to 2.59%, with its
+worst point moved west to the north band at x = 120 to 152 um, where that
+rail's top row of pads is still 55 um south of the die's edge.
 
 With one point a pad, at the pad's centre on the strap nearest its centre,
-both rails miss the limit: VDD by 1.22 points at the same page-request table,
-and VSS by 0.14 points at a clock buffer of the memories in the north band
-(87.5, 322.4 um). This is the case of review finding R15, which estimated
-2.7% for 1.6 W/mm\ :sup:`2`; the block draws more than twice that with the
-specification's macro figures. The single-point run is a bound for a pad that
-joins only the middle of one strap, and is not the configuration that signs
-the block off. It is listed as open in the README. Both runs are on the final
-database of ``runs/grid-lanes2.rst``; the second ran as ``signoff run
-signoff/urmia_cse.single.toml --only power,ir``.
+both rails miss the limit on this layout: VDD by 1.22 points at the
+page-request table, over 3% in the whole corner east of x = 191 um and north
+of y = 288 um, and VSS by 0.13 points along the row of memory clock buffers
+at y = 322.4 um between x = 54 and 153 um. This is the case of review finding
+R15, which estimated 2.7% for 1.6 W/mm\ :sup:`2`; the block draws more than
+twice that with the specification's macro figures. The single-point run is a
+bound for a pad that joins only the middle of one strap, and is not the
+configuration that signs the block off, and it is listed as open in the
+README. The fix is again a feed. Each pad must join every strap of its rail
+under it along its whole width, as the pad points assume.

@@ -175,15 +175,21 @@ def replace_generated(path, text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--pads", required=True, help="TOML fragment with a point on every strap under a pad")
-    parser.add_argument("--single", required=True, help="configuration that takes one point a pad")
+    parser.add_argument("--pads", required=True,
+                        help="TOML fragment or configuration that takes a point on every strap under a pad")
+    parser.add_argument("--single", help="configuration that takes one point a pad")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--pad-size", type=float, default=16.0)
     parser.add_argument("--origin", type=float, nargs=2, default=(25.0, 25.0),
                         help="centre of the first VDD pad from the die's lower left corner")
+    parser.add_argument("--offset", type=float, nargs=2, default=(0.0, 0.0), metavar=("DX", "DY"),
+                        help="move of the whole bump array from its assumed place, in um")
+    parser.add_argument("--extra-pad", nargs=3, action="append", default=[], metavar=("NET", "X", "Y"),
+                        help="one more pad of NET centred at X, Y in um, outside the array")
     arguments = parser.parse_args()
 
     die, straps, macros = read_def(arguments.def_file)
+    origin = [start + move for start, move in zip(arguments.origin, arguments.offset)]
 
     # A pad joins each strap under it along its whole width, so the points run
     # along the strap, one every two point heights.
@@ -194,9 +200,10 @@ def main():
     single_point = {net: [] for net in NETS}
     missing = []
     for net, shift in zip(NETS, (0.0, arguments.pitch / 2)):
-        net_pads = pads(die, arguments.origin, arguments.pitch, arguments.pad_size, shift)
+        net_pads = pads(die, origin, arguments.pitch, arguments.pad_size, shift)
         if not net_pads:
             missing.append(f"{net}: no pad fits on the die")
+        net_pads += [(float(x), float(y)) for name, x, y in arguments.extra_pad if name == net]
         for pad in net_pads:
             under = straps_under(pad, arguments.pad_size, straps[net])
             if not under:
@@ -214,11 +221,14 @@ def main():
         sys.exit(1)
 
     source = os.path.basename(arguments.def_file)
-    with open(arguments.pads, "w") as handle:
-        handle.write(f"{GENERATED} from {source}\n")
-        handle.write(power_table(every_point))
-    replace_generated(arguments.single, f"{GENERATED} from {source}, one point a pad\n"
-                      + power_table(single_point))
+    if any(arguments.offset):
+        source += f", bump array moved by ({number(arguments.offset[0])}, {number(arguments.offset[1])}) um"
+    for name, x, y in arguments.extra_pad:
+        source += f", one more {name} pad at ({x}, {y}) um"
+    replace_generated(arguments.pads, f"{GENERATED} from {source}\n" + power_table(every_point))
+    if arguments.single:
+        replace_generated(arguments.single, f"{GENERATED} from {source}, one point a pad\n"
+                          + power_table(single_point))
 
     counts = ", ".join(f"{name} {count}" for name, count in sorted(macros.items()) if name.startswith("fake"))
     print(f"die {number(die[2] - die[0])} x {number(die[3] - die[1])} um, macros: {counts}")
