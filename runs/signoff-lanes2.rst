@@ -111,16 +111,16 @@ Timing
 Slack in ps from the timing check's own tables, extracted parasitics, 5% OCV,
 ``scan_en`` held at 0 in the functional mode:
 
-=====  ======  ============  ===========
+=====  ======  =============  ============
 Mode   Corner  Setup (worst)  Hold (worst)
-=====  ======  ============  ===========
-func   SS      +25.0         +17.3
-func   TT      +139.0        +9.9
-func   FF      +195.0        +5.6
-shift  SS      +556.3        +17.3
-shift  TT      +672.3        +9.9
-shift  FF      +735.3        +5.6
-=====  ======  ============  ===========
+=====  ======  =============  ============
+func   SS      +25.0          +17.3
+func   TT      +139.0         +9.9
+func   FF      +195.0         +5.6
+shift  SS      +556.3         +17.3
+shift  TT      +672.3         +9.9
+shift  FF      +735.3         +5.6
+=====  ======  =============  ============
 
 The worst hold end at FF is a scan input of a lane queue entry, reached from
 the other lane's decode register along its chain.
