@@ -235,9 +235,11 @@ repeaters are every buffer and inverter on the segment, so hold buffers and
 the inverter behind each QN-only flop count too. The longest hop is the
 largest distance from a driver to its farthest load on the segment.
 
-The figures below come from the final database of `gates-lanes2`_ (flow of
-commit fcfac71), as ``make targets`` measured it in CI's clean build of that
-commit, with the parasitics extracted from its detailed wires. Every segment
+The figures below come from the release database, which ``make signoff``
+built from a clean checkout of commit 48124b5 (``make targets`` inside that
+run, ``runs/signoff-release.rst``), with the parasitics extracted from its
+detailed wires. Its routed netlist and DEF are identical to those of
+`gates-lanes2`_, and every figure equals that layout's. Every segment
 keeps to its layers and has positive slack, the least 45.6 ps on the
 progress pins. The drain out of the reorder buffer has no repeater on its
 205 um, which its 345 ps of slack allows.

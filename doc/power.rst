@@ -102,7 +102,7 @@ hold, and differ only in their generated ``[power]`` table. Only their power
 and ir checks are meant to be run, and every other check belongs to the main
 configuration. From the project's root::
 
-    signoff run signoff/urmia_cse.half_x.toml --only power,ir -j 2 --out /var/cache/urmia_cse/h5/half_x
+    signoff run signoff/urmia_cse.half_x.toml --only power,ir -j 2 --out build/signoff/half_x
 
 Their copied tables must follow the main configuration when that changes. All
 runs take sign-off's defaults for power: the ``func`` mode, the typical corner
@@ -127,8 +127,11 @@ All                                                  32              69.2      1
 ==================  ===============================  =====  =======  ========  =================
 
 The last column is sign-off's power run on the sustained workload at the
-typical corner (``runs/signoff-grid-lanes2.rst``), from its table of
-instances, which gives each macro's Liberty power. Sign-off adds the
+typical corner in the clean-checkout sign-off of the release
+(``runs/signoff-release.rst``, commit 48124b5), from its table of instances,
+which gives each macro's Liberty power: 50.1 mW for the prefetch memories,
+75.0 mW for the 128-entry regfiles and 24.4 mW for the 64-entry ones, 149.5 mW
+in all. The instances sum to 200.6 mW. Sign-off adds the
 specification's figure to it for the total and for IR. The regfiles' views
 state about 6 mW of their own at this activity, so their figures are well
 above the specification's.
@@ -138,12 +141,14 @@ Results
 -------
 
 Sign-off's power run on the sustained workload at the typical corner, with
-extracted parasitics, gives 271.7 mW, of which 218.7 mW is in the memories. The
-total holds the specification's 69.2 mW of macro power on top of the Liberty
-figures, and without it the block draws 202.5 mW: 177.6 mW internal, 20.6 mW
-switching and 4.4 mW leakage. Over the core of 0.0754 mm\ :sup:`2` that is
-3.6 W/mm\ :sup:`2` with the specification's macro figures, against the 1.65 to
-1.8 W/mm\ :sup:`2` that the plan assumed (``runs/signoff-grid-lanes2.rst``).
+extracted parasitics, gives 269.8 mW in the clean-checkout sign-off of the
+release (``runs/signoff-release.rst``), of which 218.7 mW is in the memories.
+The total holds the specification's 69.2 mW of macro power on top of the
+Liberty figures, and without it the block draws 200.6 mW: 176.1 mW internal,
+20.1 mW switching and 4.4 mW leakage. Over the core of 0.0754 mm\ :sup:`2`
+that is 3.6 W/mm\ :sup:`2` with the specification's macro figures, against the
+1.65 to 1.8 W/mm\ :sup:`2` that the plan assumed. The earlier layout of
+``runs/signoff-grid-lanes2.rst`` read 271.7 mW.
 
 The IR cases below were run on the current final layout (``6_final.def``
 with MD5 ``9d96a1b6``), one run each of the case's configuration with
@@ -183,18 +188,19 @@ The places are:
 Case            Configuration                      Folder (--out)
 ==============  =================================  ==============================================
 Pad points      ``urmia_cse.toml``                 whole run of ``runs/signoff-gates-lanes2.rst``
-Half pitch x    ``urmia_cse.half_x.toml``          ``/var/cache/urmia_cse/h5/half_x``
-Half pitch y    ``urmia_cse.half_y.toml``          ``/var/cache/urmia_cse/h5/half_y``
-Half pitch xy   ``urmia_cse.half_xy.toml``         ``/var/cache/urmia_cse/h5/half_xy``
-Single point    ``urmia_cse.single.toml``          ``/var/cache/urmia_cse/h5/single``
-Corner VDD      ``urmia_cse.corner_vdd.toml``      ``/var/cache/urmia_cse/h5/corner_vdd``
-Corner VSS      ``urmia_cse.corner_vss.toml``      ``/var/cache/urmia_cse/h5/corner_vss``
-Corner VDD fed  ``urmia_cse.corner_vdd_fed.toml``  ``/var/cache/urmia_cse/h5/corner_vdd_fed``
-Corner VSS fed  ``urmia_cse.corner_vss_fed.toml``  ``/var/cache/urmia_cse/h5/corner_vss_fed``
+Half pitch x    ``urmia_cse.half_x.toml``          ``half_x``
+Half pitch y    ``urmia_cse.half_y.toml``          ``half_y``
+Half pitch xy   ``urmia_cse.half_xy.toml``         ``half_xy``
+Single point    ``urmia_cse.single.toml``          ``single``
+Corner VDD      ``urmia_cse.corner_vdd.toml``      ``corner_vdd``
+Corner VSS      ``urmia_cse.corner_vss.toml``      ``corner_vss``
+Corner VDD fed  ``urmia_cse.corner_vdd_fed.toml``  ``corner_vdd_fed``
+Corner VSS fed  ``urmia_cse.corner_vss_fed.toml``  ``corner_vss_fed``
 ==============  =================================  ==============================================
 
 Each ran from the project's root as ``signoff run signoff/CONFIGURATION
---only power,ir -j 2 --out FOLDER``.
+--only power,ir -j 2 --out FOLDER``, with a folder of that name of its own
+outside the repository.
 
 The first grid dropped 10.86% on VDD and 7.98% on VSS with one point a strap
 under each pad (``runs/signoff-lanes2.rst``). The new grid and the points along
