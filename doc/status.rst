@@ -64,8 +64,12 @@ Open
   Lockstep throughput; row in ``signoff/pending``).
 * The timed scan flush fails: with delays at SS and FF the chains shift
   correctly, but the cell models' timing checks report 444 violations at SS and
-  119 at FF on the scan inputs of a few flops of the register block, which static
-  timing in shift mode does not show (``tests/scan/README.rst``).
+  119 at FF. Every one is on the functional ``D`` input of one of seven flops of
+  the register block, which shift deselects, fed from ``pclk`` flops that the
+  bench clocks on the same edge as ``clk``. The shift constraints leave that
+  crossing untimed for hold, and the models check ``D`` whatever the scan
+  enable. The scan inputs agree with static timing (``tests/scan/README.rst``,
+  section Timed flush).
 * Static IR drop with the bump array moved: the assumed position gives VDD
   2.63% and VSS 1.85%, half a pitch in y 2.84% and in both 2.75%, but half a
   pitch in x reaches 3.12% on VSS, the worst corner offsets 3.68% (VDD) and
