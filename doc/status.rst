@@ -7,6 +7,9 @@ figure. The README keeps only the short list of open items.
 Closed
 ------
 
+* Sign-off: ``make signoff`` from a clean checkout of commit 48124b5 gives
+  SIGNOFF PASS, 28 checks passed (``runs/signoff-release.rst``).
+
 * The specification (``doc/interface.rst``), the plan with its derived sizes, and
   both protocol models (``doc/model.rst``).
 * The RTL at full size, two lanes, 32 macros, frozen at commit f3d0161.
@@ -79,7 +82,7 @@ Open
   requirement on the quadrant (``doc/power.rst``, ``doc/integration.rst``,
   section Power). The VDD figure at the assumed position is also over the 2.5%
   that the plan keeps as margin.
-* Cell count: 118,645 synthesised cells against the 80,000 estimate.
+* Cell count: 118,613 synthesised cells against the 80,000 estimate.
 * Two mutants over all modules that the attempts of the test plan did not catch
   (the reset acknowledgement timeout and the handshake's answer toggle) have no
   check that was seen to fail on them.
