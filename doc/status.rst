@@ -8,7 +8,8 @@ Closed
 ------
 
 * Sign-off: ``make signoff`` from a clean checkout of commit 48124b5 gives
-  SIGNOFF PASS, 28 checks passed (``runs/signoff-release.rst``).
+  SIGNOFF PASS, 28 checks passed (``runs/signoff-release.rst``), and the
+  release run gives SIGNOFF PASS (``doc/release.rst``).
 
 * The specification (``doc/interface.rst``), the plan with its derived sizes, and
   both protocol models (``doc/model.rst``).
@@ -91,4 +92,3 @@ Open
   1,001 cells where no path missed; the seed-drawn fault passes were not judged
   against their mutants one by one; the clock gates' move after placement was
   seen on five gates only.
-* Release 1.0 has not had ``signoff run --release`` (``doc/release.rst``).

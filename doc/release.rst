@@ -1,0 +1,71 @@
+Release 1.0
+===========
+
+Release 1.0 of Urmia-CSE is commit 48124b5. It holds the RTL frozen at commit
+f3d0161, the testbench with its 12 runs, the constraints of both modes, the
+flow that builds the layout to GDS, and the project's own checks. The commits
+after it add the hand-off views, the IR cases with the bump array moved and
+documents, and change neither the RTL, the bench, the constraints nor the flow
+up to the final database.
+
+Sign-off
+--------
+
+``make signoff`` ran from a clean checkout of commit 48124b5 with an empty
+build folder (``runs/signoff-release.rst``). It rebuilt the layout to GDS, ran
+every own check and then the whole sign-off command.
+
+The verdict is SIGNOFF PASS: 28 checks pass, and lock, frozen, antenna,
+rebuilt, levels and faults had nothing to judge. Setup is met by 40.8 ps (func,
+SS) and hold by 9.7 ps (func, FF), the static drop is 2.63% on VDD and 1.85% on
+VSS, and the mutant check catches 26 of 30 over all modules. Of the own checks
+only the timed scan flush failed, so the recipe ended with
+``signoff: failed: scan-flush-timed``.
+
+``signoff run signoff/urmia_cse.toml --release -j 8`` ran on the same
+database in the working copy at commit 1a839fb, whose RTL, bench, constraints
+and flow are those of 48124b5 and whose build folder holds the identical
+layout. It started at 22:29 and its last line is::
+
+    SIGNOFF PASS urmia_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars are met, so release 1.0 is signed off.
+
+Contents
+--------
+
+==========================  ================================================
+Deliverable                 Where
+==========================  ================================================
+RTL                         ``rtl/``, files listed in ``design.json``
+Specification               ``doc/interface.rst``
+Testbench                   ``tb/``, runs in ``tb/tb.mk``
+Constraints                 ``constraints/``
+Flow                        ``flow/``, ``make final``
+Hand-off views              ``make views``, described in ``doc/integration.rst``
+Integration notes           ``doc/integration.rst``
+Sign-off configuration      ``signoff/``
+==========================  ================================================
+
+The views are built into ``build/views`` and are not committed. Their figures
+in the integration notes come from the final database of the flow at commit
+48124b5, whose routed netlist and DEF are identical to those that the
+clean-checkout sign-off judged.
+
+Open items
+----------
+
+* Global route ends 10 tracks over its derated capacity; detailed routing has
+  no marker (``runs/grt-lanes2-clear.rst``).
+* Twelve queues in lockstep give 1.990 descriptors per cycle against 2.0
+  (``doc/design_review.rst``, section Lockstep throughput).
+* The timed scan flush fails with 444 timing-check violations at SS and 119 at
+  FF on functional inputs that shift deselects (``tests/scan/README.rst``).
+* With the bump array moved, the static drop reaches 3.12% (half a pitch in x)
+  and 3.68% (worst offset) unless each rail has a pad at the north-east corner,
+  and 4.22% with one point a pad (``doc/power.rst``).
+* 118,613 synthesised cells against the estimate of 80,000.
+* The memories have typical views only, so every timing, power and IR figure
+  that rests on them is an estimate.
+
+Each is in ``signoff/pending`` or ``doc/status.rst`` with its cause.

@@ -55,7 +55,6 @@ views, the IR cases with the bump array moved, and documents.
   rail feeds the north-east corner, which the integration notes require; VDD 2.63%
   at the assumed position is over the plan's 2.5% margin.
 - Cell count 118,613 against the 80,000 estimate.
-- Release 1.0 has not had the release run of the sign-off command.
 
 The whole list, with closed items, is `doc/status.rst`; the runs are in `runs/`.
 
