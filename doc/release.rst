@@ -29,7 +29,12 @@ layout. It started at 22:29 and its last line is::
 
     SIGNOFF PASS urmia_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The release bars are met, so release 1.0 is signed off.
+The sign-off command's release bars are met, but the project's rule for sign-off
+asks for SIGNOFF PASS and every own check passing, and the timed scan flush
+fails. Release 1.0 is therefore **not signed off**. A clean-checkout ``make
+signoff`` of commit c82e715, the same RTL, bench, constraints and flow, gave the
+same result: SIGNOFF PASS with 29 checks passed, then
+``signoff: failed: scan-flush-timed`` with 444 rows at SS and 119 at FF.
 
 Contents
 --------

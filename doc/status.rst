@@ -7,9 +7,11 @@ figure. The README keeps only the short list of open items.
 Closed
 ------
 
-* Sign-off: ``make signoff`` from a clean checkout of commit 48124b5 gives
-  SIGNOFF PASS, 28 checks passed (``runs/signoff-release.rst``), and the
-  release run gives SIGNOFF PASS (``doc/release.rst``).
+* The sign-off command: ``make signoff`` from a clean checkout of commit 48124b5
+  gives SIGNOFF PASS, 28 checks passed (``runs/signoff-release.rst``), and the
+  release run gives SIGNOFF PASS (``doc/release.rst``). The design is still not
+  signed off by the project's rule, because the timed scan flush, an own check,
+  fails (see Open).
 
 * The specification (``doc/interface.rst``), the plan with its derived sizes, and
   both protocol models (``doc/model.rst``).

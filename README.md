@@ -17,13 +17,15 @@ the wide buses' stations in orange. The full layout picture is
 
 ## Status
 
-The design is **signed off**: `make signoff` from a clean checkout of commit 48124b5,
-with an empty build folder, gives SIGNOFF PASS (28 checks pass, the rest have nothing
-to judge; `runs/signoff-release.rst`). Of the project's own checks only the timed scan
-flush fails, and it is listed below. The RTL is frozen at commit f3d0161, and every
-figure in the table comes from that run or from the bench and own checks of the same
-commit, unless the row names another run. Commits after 48124b5 add the hand-off
-views, the IR cases with the bump array moved, and documents.
+The design is **not signed off** by the project's rule, which asks for SIGNOFF PASS
+and every own check passing. `make signoff` from a clean checkout of commit 48124b5
+(release 1.0), with an empty build folder, gives SIGNOFF PASS (28 checks pass, the rest
+have nothing to judge; `runs/signoff-release.rst`), but one own check fails: the timed
+scan flush reports timing-check violations across the `pclk` to `clk` crossing in
+shift (listed below). A clean-checkout `make signoff` of c82e715 gave the same: SIGNOFF
+PASS, then `signoff: failed: scan-flush-timed`. The RTL is frozen at commit f3d0161,
+and every figure in the table comes from the 48124b5 run or from the bench and own
+checks of the same commit, unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,7 +41,7 @@ views, the IR cases with the bump array moved, and documents.
 | Static IR drop | at most 3% a rail | VDD 2.63%, VSS 1.85% with the assumed bump array; up to 3.68% with it moved unless the corner is fed | `runs/signoff-release.rst`; `doc/power.rst` |
 | Port budgets | inputs and outputs in their budgets | met in both modes at every corner (output setup +96.3 ps, output hold +47.4 ps) | `runs/signoff-release.rst` |
 | Cells | about 80,000 | 118,613 synthesised, 154,662 placed at the end (taps and fill apart) | `runs/signoff-release.rst` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/signoff-release.rst` |
+| Sign-off | SIGNOFF PASS and every own check passing | SIGNOFF PASS, 28 checks; own check `scan-flush-timed` fails | `runs/signoff-release.rst` |
 
 ## Open items
 
