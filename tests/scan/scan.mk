@@ -88,3 +88,31 @@ scan-flush-timed: scan-inputs
 		fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# PATHS BETWEEN THE CLOCKS IN SHIFT
+# A count of the endpoints between clk and pclk under the shift constraints, at
+# SS and FF, split into the synchronisers' first stages and the rest. It is a
+# report for the constraints' reasons; slack itself is judged by sign-off.
+# SCAN_CROSSING_SDC names another file, SCAN_CROSSING_RESET_HOLD=1 takes the
+# hold exceptions between the clocks out, and SCAN_CROSSING_CAPTURE=1 holds
+# scan_en at 0, as a capture cycle does.
+SCAN_CROSSING_SDC ?= $(SCAN_SHIFT_SDC)
+SCAN_CROSSING_RESET_HOLD ?= 0
+SCAN_CROSSING_CAPTURE ?= 0
+SCAN_CROSSING_TAG ?= shift
+
+.PHONY: scan-crossings
+
+scan-crossings: $(SCAN_DB)
+	@test -s $(SCAN_SPEF) || { echo "no parasitics at $(SCAN_SPEF)"; exit 1; }
+	@mkdir -p $(SCAN_BUILD)
+	@for corner in SS FF; do \
+		log=$(SCAN_BUILD)/crossings_$(SCAN_CROSSING_TAG)_$$corner.log; \
+		CROSSING_CORNER=$$corner CROSSING_DB=$(abspath $(SCAN_DB)) CROSSING_SPEF=$(SCAN_SPEF) \
+		CROSSING_SDC=$(abspath $(SCAN_CROSSING_SDC)) CROSSING_RESET_HOLD=$(SCAN_CROSSING_RESET_HOLD) \
+		CROSSING_CAPTURE=$(SCAN_CROSSING_CAPTURE) \
+		$(SCAN_SDF_COMMAND) $(SCAN_SOURCE)/shift_crossings.tcl > $$log 2>&1 \
+			|| { tail -5 $$log; exit 1; }; \
+		test $$(grep -c "^CROSSING" $$log) -eq 12 || { echo "incomplete report in $$log"; tail -5 $$log; exit 1; }; \
+		grep "^CROSSING" $$log; \
+	done
