@@ -1,6 +1,9 @@
 # CLOCKS
+# The tester raises pclk half a period after clk, in shift and in capture, so
+# that every path between the two clocks has half a period for setup and for
+# hold, whatever the two trees' insertion delays.
 create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name pclk -period 10000 [get_ports pclk]
+create_clock -name pclk -period 10000 -waveform {5000 10000} [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -52,18 +55,3 @@ set_input_delay {*}$apb_edge -max 4000 [get_ports $apb_inputs]
 set_input_delay {*}$apb_edge -min 0 [get_ports $apb_inputs]
 set_output_delay {*}$apb_edge -max 4000 [get_ports $apb_outputs]
 set_output_delay {*}$apb_edge -min 0 [get_ports $apb_outputs]
-
-# CLOCK CROSSINGS
-# No chain mixes clocks, and the data inputs of the scan flops are out of use
-# while they shift, so the crossings left end in the synchronisers' first
-# stages, which are plain flops. They keep the bound of functional mode.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-
-# Same bound from the APB side.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-
-# Core to APB hold is not checked, because the receiver samples only after a synchroniser settles.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-
-# Same for APB to core.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -416,7 +416,8 @@ the following.
 ======================================  ===============================================
 Item                                    Setting
 ======================================  ===============================================
-``clk``, ``pclk``                       10 ns each, with the same waveform
+``clk``, ``pclk``                       10 ns each, ``pclk`` rising 5 ns after
+                                        ``clk``
 ``test_mode``                           1, so the resets bypass their synchronisers
 ``scan_en``                             1, so every scan flop takes its scan input
                                         and every clock gate is open
@@ -428,8 +429,8 @@ Ports on ``pclk``                       APB, ``presetn``, ``scan_in[15]``,
                                         ``scan_out[15]``
 Ports on ``clk``                        every other port
 Clock uncertainty                       27 ps setup, 8 ps hold
-Between ``clk`` and ``pclk``            at most 900 ps, without clock latency, and
-                                        no hold check
+Between ``clk`` and ``pclk``            timed as synchronous clocks, with no
+                                        exception
 Driver, load, derates                   as in functional mode
 ======================================  ===============================================
 
@@ -437,10 +438,26 @@ In functional mode ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en`` and
 ``test_mode`` have a budget of 450 ps against ``clk``, and ``scan_in[15]`` and
 ``scan_out[15]`` 4 ns against ``pclk``. They carry no function there.
 
-The timed flush of the routed netlist still reports hold races on six scan
-flops of ``u_regs`` at SS and on one at FF, with the data of every chain right
-(Scan shift flush, section Timed flush). They are open, so shift timing is
-not yet closed.
+The tester must drive both clocks from one source in shift and in capture, with
+``pclk`` rising half a shift period (5 ns) after ``clk``, and must drive the ``pclk``
+ports (``scan_in[15]``, APB, ``presetn``) against ``pclk``'s edge and the others
+against ``clk``'s. The scan flops check setup and hold on their functional input
+whatever ``scan_en`` selects, and 117 paths run from flops of one clock into flops
+of the other. With both clocks in phase, 77 of them from ``pclk`` to ``clk`` miss
+hold by up to 260 ps at SS, because the ``clk`` tree's insertion delay is a few
+hundred picoseconds longer than that of ``pclk``. With the offset, every one of them
+has at least 4.38 ns of setup and 4.74 ns of hold at SS and FF on the final
+database of release 1.0.1.
+
+A capture cycle must keep the same order: a ``clk`` pulse, then a ``pclk`` pulse half a
+period later, or one clock alone. A capture that pulses both clocks together meets
+these paths with ``D`` selected and can capture wrong data in the ``clk`` flops fed
+from ``pclk``. With the offset, the 117 paths with ``scan_en`` at 0 have at least
+4.38 ns of setup and 4.74 ns of hold on the same database (``make
+scan-crossings SCAN_CROSSING_CAPTURE=1``), so the layout of this release meets it.
+Capture itself is not part of sign-off: no pattern set exists, and only shift is
+timed and simulated.
+
 Power
 -----
 

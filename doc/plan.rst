@@ -107,8 +107,9 @@ case in which an asynchronous assertion near a clock edge splits a register's bi
 The APB side reaches the core through a toggle handshake with held data and through a
 doorbell FIFO with Gray-coded pointers. Their state is cleared only in a joint reset,
 which one place decides and latches, and both domains stay in reset until each has
-acknowledged through synchronisers that its side is clear. Every crossing is bounded
-by ``set_max_delay`` of one ``clk`` period with the hold check removed.
+acknowledged through synchronisers that its side is clear. In functional mode every
+crossing is bounded by ``set_max_delay`` of one ``clk`` period with the hold check
+removed, because the two clocks are asynchronous.
 
 Scan
 ----
@@ -117,6 +118,17 @@ Every flop but the synchronisers' first stages is a scan flop. The 16 chains are
 stitched by location after the first global placement, so each chain stays within one
 region. The ``pclk`` flops form chain 15 alone, so no chain mixes clocks. ``test_mode``
 bypasses the reset synchronisers in shift.
+
+In test both clocks come from the tester, at 10 ns, and ``pclk`` rises half a period
+after ``clk``, in shift and in capture. The scan flops check their ``D`` input whatever
+``scan_en`` selects, so the 117 paths between the two clocks must meet setup and hold
+in shift as well. With both clocks in phase, the ``clk`` tree reaches these flops a few
+hundred picoseconds after the ``pclk`` tree reaches their drivers, and 77 paths from
+``pclk`` to ``clk`` missed hold by up to 260 ps at SS. The half-period offset gives
+every one of them more than 4.3 ns of setup and hold without a change to the layout,
+so the shift constraints time the two clocks together and keep none of the functional
+crossing exceptions, whose reason holds only for asynchronous clocks. The counts are in
+the run record of the shift-mode crossing fix.
 
 Latency
 -------

@@ -6,18 +6,20 @@ module scan_flush_tb;
   localparam int CHAINS = 16;
   localparam int MARGIN = 16;         // cycles past two chain lengths
   localparam int TAP_CYCLES = 32;     // last cycles in which every flop is compared
+  localparam int APB_CHAIN = 15;      // the only chain on pclk
   localparam realtime QUARTER = 2.5;  // of the 10 ns shift period
 
-  logic shift_clock = 1'b0;
+  logic core_clock = 1'b0;
+  logic apb_clock = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
   // DESIGN IN SHIFT MODE
-  // Both clocks run in phase. No chain mixes them, so their relation does not matter.
+  // pclk rises half a period after clk, as the shift constraints time it.
   urmia_cse dut (
-    .clk           (shift_clock),
+    .clk           (core_clock),
     .rst_n         (1'b1),
-    .pclk          (shift_clock),
+    .pclk          (apb_clock),
     .presetn       (1'b1),
     .test_mode     (1'b1),
     .scan_en       (1'b1),
@@ -66,6 +68,7 @@ module scan_flush_tb;
   scan_chain_taps taps ();
 
   int lengths [CHAINS];
+  int cycles_total;
   int flop_chain [$];
   int flop_position [$];
   bit misplaced [];
@@ -157,18 +160,25 @@ module scan_flush_tb;
   // CHECK OF THE TAPS
   // After the posedge of a cycle the flop at position p shows the bit shifted
   // in p cycles earlier, inverted p + 1 times.
-  task automatic check_taps(int cycle);
+  task automatic check_taps(int cycle, bit apb_side);
     foreach (misplaced[index]) begin
       int chain = flop_chain[index];
       int position = flop_position[index];
       bit expected;
-      if (position > cycle) begin
+      if (position > cycle || (chain == APB_CHAIN) != apb_side) begin
         continue;
       end
       expected = stimulus[chain][cycle - position] ^ !position[0];
       if (taps.value[index] !== expected) begin
         misplaced[index] = 1'b1;
       end
+    end
+  endtask
+
+  task automatic read_apb_chain(int cycle);
+    observed[APB_CHAIN][cycle] = scan_out[APB_CHAIN];
+    if (cycle >= cycles_total - TAP_CYCLES) begin
+      check_taps(cycle, 1'b1);
     end
   endtask
 
@@ -203,28 +213,50 @@ module scan_flush_tb;
     // Two chain lengths: the first fills the chains, the second unloads every
     // bit that went in.
     cycles = 2 * longest + MARGIN;
+    cycles_total = cycles;
     foreach (stimulus[chain]) begin
       stimulus[chain] = new[cycles];
       observed[chain] = new[cycles];
       state[chain] = 32'h9e37_79b9 * (chain + 1);
     end
 
+    // Each cycle: core inputs, clk rises, core outputs read and the APB input
+    // set, then clk falls as pclk rises. The APB chain is read a quarter period
+    // after its edge, at the start of the next cycle.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         stimulus[chain][cycle] = next_bit(state[chain]);
-        scan_in[chain] = stimulus[chain][cycle];
       end
-      #QUARTER shift_clock = 1'b1;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (chain != APB_CHAIN) begin
+          scan_in[chain] = stimulus[chain][cycle];
+        end
+      end
+      if (cycle > 0) begin
+        read_apb_chain(cycle - 1);
+      end
+      #QUARTER;
+      core_clock = 1'b1;
+      apb_clock = 1'b0;
       #QUARTER;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        observed[chain][cycle] = scan_out[chain];
+        if (chain != APB_CHAIN) begin
+          observed[chain][cycle] = scan_out[chain];
+        end
       end
       if (cycle >= cycles - TAP_CYCLES) begin
-        check_taps(cycle);
+        check_taps(cycle, 1'b0);
       end
-      #QUARTER shift_clock = 1'b0;
+      scan_in[APB_CHAIN] = stimulus[APB_CHAIN][cycle];
+      #QUARTER;
+      core_clock = 1'b0;
+      apb_clock = 1'b1;
       #QUARTER;
     end
+    read_apb_chain(cycles - 1);
+    #QUARTER;
+    apb_clock = 1'b0;
+    #QUARTER;
 
     // RESULTS
     failed = 0;
