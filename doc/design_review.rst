@@ -245,3 +245,77 @@ workload its 2.000, which is a sign-off goal. Preferring pairs nearly closes
 lockstep but loses the same cycle in the workload. None was kept, and the
 lockstep figure stays open at 1.990 with this cause. The 8-queue runs have four
 queues a lane, fewer than the six that the interface note requires.
+
+Interface revision 1
+--------------------
+
+Interface revision 1 (the reissue mark in command bit 253 and the revision in
+``ID[15:8]``) was reviewed before its RTL patch was written, by a reviewer who
+was given only the interface note with its new section and the change as asked
+for. The rows below are the faults that the reviewer showed, and the fix made to
+the interface note before the bench and the RTL patch were written. The bench is
+the patched copy of the testbench that ``make eco1-bench`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A command of queue ``q`` offered before ``q``'s FAULT and held by
+       ``cmd_ready`` at 0 is accepted after the page response, ahead of the
+       reissue, with the old epoch and mark 0. A dispatcher that relies on the
+       mark alone runs it as new, and its slot is then reissued as well.
+     - high
+     - None in the design, because an offered command must stay unchanged until
+       it is accepted. The note says that the mark does not replace the epoch
+       for a stale command, and that the dispatcher still drops it by epoch.
+       Among commands of the current epoch the mark alone tells a reissue.
+     - the bench's old-epoch rule in ``faults`` and ``random``
+   * - E2
+     - A command of ``q`` can reach the port register between the cycle in which
+       the FAULT is taken and the lane's drop (``t + 2`` at the latest), and the
+       section did not say which mark it carries.
+     - medium
+     - Such a command carries the old epoch and the mark of the issue that it
+       belongs to.
+     - the bench's old-epoch rule in ``faults`` and ``random``
+   * - E3
+     - A read of ``ID`` during a core reset completes with ``apb_pslverr`` = 1 and
+       returns 0, so software would read revision 0.
+     - medium
+     - Software takes the revision only from a read without error that returns
+       0x4353 in [31:16].
+     - the ``ID`` check at the start of every run; no run reads ``ID`` during a
+       core reset
+   * - E4
+     - After a failed page response the section said that no command is marked,
+       while a reissued command still offered keeps its mark 1.
+     - low
+     - The response marks no command, and a command still offered keeps its mark.
+     - ``faults``, failed-response case
+   * - E5
+     - "New command" was used both for the mark's meaning and in the revision 0
+       text, and a slot allocated but never offered fitted neither definition.
+     - low
+     - A reissued command is any command offered for a slot of a restart set
+       after its successful response, offered before or not, and a new command
+       is any other.
+     - ``faults``, FAULT in the cycle of a slot allocation
+   * - E6
+     - The ordering rule for a bench that does not track slots did not say from
+       which cycle it counts, nor how ring indices are known at the ports.
+     - low
+     - It counts from the cycle in which the FAULT is taken at its pin, and ring
+       indices follow the order in which a queue's commands are first offered.
+     - ``faults``, ``random``
+   * - E7
+     - The note did not say which revision the engine implements.
+     - low
+     - Revision 0 is the engine as first released, revision 1 the same engine
+       with the new section applied.
+     - the ``ID`` check at the start of every run

@@ -99,7 +99,8 @@ Global registers
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x4353, [15:8] 0, [7:0] ``NUM_LANES``
+     - [31:16] 0x4353, [15:8] 0, [7:0] ``NUM_LANES``. Interface revision 1 sets
+       [15:8] to 1 (section Interface revision 1).
    * - 0x004
      - ``FREE_SLOTS``
      - RO
@@ -331,7 +332,7 @@ commands on ``cmd_data[256 j + 255 : 256 j]``. ``cmd_valid[j]`` stays 1 and
    * - 252:221
      - destination stride
    * - 255:253
-     - 0
+     - 0. Interface revision 1 uses bit 253 (section Interface revision 1).
 
 A new command has progress 0. A reissued command has progress ``count - saved`` when
 its slot's saved flag is set and 0 when it is clear, where ``saved`` is the last
@@ -514,3 +515,112 @@ Requests that meet
    * - APB access and an APB reset
      - The access in progress is abandoned by the APB side. If the core had already
        taken it, the core performs it once and its reply is discarded.
+
+Interface revision 1
+--------------------
+
+Interface revision 1 marks reissued commands on the command ports. Apart from the
+two changes below it is the same as revision 0, and the rest of this note holds for
+both revisions. Revision 0 is the engine as first released, and revision 1 is the
+same engine with this section applied. Software takes the revision from ``ID[15:8]``
+in a read that completes without error and returns 0x4353 in [31:16]. A read that
+completes with ``apb_pslverr`` = 1, for example during a core reset, returns 0 and
+gives no revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - [31:16] 0x4353, [15:8] revision (1), [7:0] ``NUM_LANES``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command bits
+     - Field
+   * - 253
+     - reissue mark
+   * - 255:254
+     - 0
+
+The mark of port ``j`` is ``cmd_data[256 j + 253]`` (``cmd_data[253]`` and
+``cmd_data[509]`` at L = 2). It is 1 on every command of a restart set that is
+reissued after a successful page response, and 0 on every new command. The restart
+set is the set of the queue's slots that the restart select finds (Faults and
+restart), so it holds every slot that the queue holds in the cycle in which the
+FAULT acts, one allocated in that cycle included. A reissued command with a remaining count of 0 is marked too. Like the
+other fields, the mark is stable while ``cmd_valid`` is 1.
+
+Here a reissued command is one that the engine offers for a slot of a restart set
+after the set's successful page response, whether or not that slot's command had
+reached a port before, and a new command is any other.
+
+The mark changes nothing else. Epoch, tag, resume addresses and remaining count are
+as in revision 0, and so are the timings, the reports and the dispatcher's rules.
+Commands of other queues, in the same lane or in another, are marked only if they
+belong to a reissue of their own queue.
+
+The mark does not replace the epoch for a stale command. A command of queue ``q``
+that a port offers with the old epoch after ``q``'s FAULT has been taken stays
+offered until it is accepted, as every command does, and keeps the mark of the issue
+that it belongs to. This holds for a command already in the port register when the
+FAULT is taken and for one that reaches it before the lane drops ``q``'s commands
+(Faults and restart, from ``t + 2`` at the latest). Such a command can be accepted
+after the page response, ahead of the reissue, with the mark it had, 0 if it was new. The dispatcher must
+still drop it by its epoch, as in revision 0. Among the commands of ``q`` with the
+current epoch, the mark alone tells a reissued command from a new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Mark
+   * - A command that a port register offers when its queue's FAULT acts
+     - It stays offered unchanged, also after the page response, so it keeps the
+       mark it had when first offered (0 if new, 1 if reissued). The dispatcher
+       drops it by its old epoch. Its slot is in the restart set, and its reissue
+       is marked 1.
+   * - A command that the dispatcher accepts in the cycle in which it raises the
+       queue's FAULT
+     - Stopped with the others and reissued with mark 1.
+   * - A slot allocated up to the acting cycle whose command had not yet been
+       offered
+     - The slot is in the restart set. Its command is dropped in the lane and
+       first reaches the port in the reissue, with mark 1 and progress 0.
+   * - A descriptor of the queue that had no slot by the acting cycle
+     - Not in the restart set. It can be issued only after the reissue, as a new
+       command with a free slot and mark 0.
+   * - Commands issued after the reissue ends (ring indices beyond the set)
+     - 0.
+   * - A failed page response
+     - The response marks no command. A command that a port still offers keeps its
+       mark (first row). The set's slots are freed, and once the queue is enabled
+       again its commands are new (mark 0).
+   * - A queue disabled or put in error while it is frozen
+     - Its restart set is still reissued after a successful response, with mark 1,
+       and runs to DONE. No new command follows.
+   * - A later FAULT of the queue, during a reissue or after it
+     - A FAULT during a reissue ends it. Commands already offered keep their marks,
+       so those the reissue had offered carry 1. After that FAULT's successful
+       response every command of the new set carries 1, whether it was new,
+       reissued before or still waiting for its reissue.
+   * - A core reset
+     - Marks are forgotten with the slots, and every command after the reset is new
+       (mark 0). An APB reset alone does not affect them.
+
+Whether a slot was allocated before the FAULT acted cannot be seen at the ports for
+a command that had not yet been offered. A testbench that does not track slot
+allocation can check the following instead, with each command's ring index taken
+from the order in which the queue's commands are first offered. After a successful
+page response for queue ``q``, and up to the cycle in which the next FAULT of ``q``
+is taken at its pin, the commands of ``q`` with the new epoch come in ring order, the
+marked ones first. Unless a later FAULT ends the reissue, the marked ones start at
+the restart point and include every ring index of ``q`` that was offered before the
+cycle in which the FAULT was taken and has had no DONE, so a command offered again
+for such a ring index is always marked.
