@@ -1,6 +1,7 @@
 NUM_LANES ?= 2
 SIGNOFF_CONFIG := signoff/urmia_cse.toml
 SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS ?=
 SIM_VERILATOR ?= verilator --binary --timing -Wno-fatal
 
 include flow/flow.mk
@@ -91,7 +92,8 @@ ci:
 # FULL SIGN-OFF (outside CI)
 # Every result is rebuilt to GDS, then each own check and the whole sign-off run
 # in turn. A miss is only noted on the way, so one miss hides no other, and the
-# recipe fails at the end with the list.
+# recipe fails at the end with the list. SIGNOFF_ARGS=--release holds the
+# sign-off to the release bars.
 SIGNOFF_OWN_CHECKS = equiv-final latency four-state-reset restart-select-proof window-check coverage scan-flush \
 	scan-flush-timed targets clock-report power-sources views-check
 
@@ -100,6 +102,6 @@ signoff: final
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/urmia_cse || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/urmia_cse || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own check passed"

@@ -35,6 +35,7 @@ Run                                      Stage         WNS     TNS         Hold 
 `signoff-gates-lanes2`_, same layout     sign-off      +40.8   0           +9.7     10        0        21,737
 `grt-lanes2-clear`_, no memory stacks    global route  +20.8   0           +10.1    2         not run  not run
 `signoff-release`_, clean checkout       sign-off      +40.8   0           +9.7     10        0        21,737
+`shift-lanes2`_, shift constraints       sign-off      +40.8   0           +9.7     10        not run  21,737
 =======================================  ============  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
@@ -55,3 +56,4 @@ Run                                      Stage         WNS     TNS         Hold 
 .. _signoff-gates-lanes2: signoff-gates-lanes2.rst
 .. _grt-lanes2-clear: grt-lanes2-clear.rst
 .. _signoff-release: signoff-release.rst
+.. _shift-lanes2: shift-lanes2.rst

@@ -12,8 +12,8 @@ urmia_cse,bench_window_start_ns,25240.2
 urmia_cse,cell_area_um2,21737.2
 urmia_cse,core_area_um2,75367.5
 urmia_cse,die_area_um2,77852.9
-urmia_cse,excepted_endpoints,484
-urmia_cse,exceptions,15
+urmia_cse,excepted_endpoints,250
+urmia_cse,exceptions,11
 urmia_cse,hold_slack_ns,0.009663
 urmia_cse,max_delays_ns,0.9
 urmia_cse,period_ns,0.9
