@@ -14,6 +14,7 @@ include tests/scan/scan.mk
 include scripts/targets/targets.mk
 include scripts/power/power.mk
 include scripts/views/views.mk
+include eco/eco1/eco1.mk
 
 .PHONY: all model lint bench four-state latency signoff-ci early check-floorplan ci signoff self-test equiv-final
 
