@@ -587,16 +587,14 @@ Scan flush with delays
 ``make scan-flush-timed`` repeats it with the delays of the routed database
 in mode ``shift``, at SS with the late delays and at FF with the early ones,
 and with the cell models' timing checks in place (``tests/scan/README.rst``,
-section Timed flush). On the final database of the release (clean-checkout
-``make signoff`` of commit 48124b5) the data of all 16 chains was right at
-both corners, but the timing checks reported 444 violations at SS on six flops
-of ``u_regs`` and 119 at FF on one, each 1 to 7 ps short. All of them are on
-the flops' functional ``D`` inputs, which shift deselects, fed from ``pclk``
-flops that the flush clocks on the same edge as ``clk``. The shift
-constraints leave that crossing untimed for hold, and the cell models check
-``D`` whatever the scan enable. The scan inputs of these flops agree with
-static timing (46.7 ps of hold slack against 84 ps of margin in the
-simulation at SS). The target fails on any violation, so the result is open.
+section Timed flush). In release 1.0 the flush clocked ``pclk`` on
+the same edge as ``clk``, and the timing checks reported 444 violations at SS
+and 119 at FF on the functional ``D`` inputs of seven ``u_regs`` flops fed from
+``pclk`` flops, across a crossing that the shift constraints of that release
+left untimed for hold. Since release 1.0.1 the shift constraints and the flush
+raise ``pclk`` half a period after ``clk``, and on the final database both
+corners pass with the data of all 16 chains right and no violation. The target
+fails on any violation.
 
 Mutants
 -------

@@ -36,6 +36,7 @@ Run                                      Stage         WNS     TNS         Hold 
 `grt-lanes2-clear`_, no memory stacks    global route  +20.8   0           +10.1    2         not run  not run
 `signoff-release`_, clean checkout       sign-off      +40.8   0           +9.7     10        0        21,737
 `shift-lanes2`_, shift constraints       sign-off      +40.8   0           +9.7     10        not run  21,737
+`eco1-lanes2`_, ECO on release 1.0.1    final         +42.0   0           +9.8     0 added   0        not run
 =======================================  ============  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
@@ -57,3 +58,4 @@ Run                                      Stage         WNS     TNS         Hold 
 .. _grt-lanes2-clear: grt-lanes2-clear.rst
 .. _signoff-release: signoff-release.rst
 .. _shift-lanes2: shift-lanes2.rst
+.. _eco1-lanes2: eco1-lanes2.rst
