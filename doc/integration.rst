@@ -660,3 +660,30 @@ Known limits
 * The cause of the port net term in the setup requirements was not found.
 * M6 and M7 over the keep-out are checked for coverage only, not shape by shape
   against the DEF.
+
+Interface revision 1
+--------------------
+
+ECO 1 makes interface revision 1 (interface note, section Interface revision
+1) on the routed database of release 1.0.1 (``make eco1``, record
+``runs/eco1-lanes2.rst``). For the quadrant it changes the following. The
+figures are from that ECO database. Its views have not been built yet, so
+the timing models and the abstract of revision 1 are not available.
+
+=============================  =================================================
+Item                           Revision 1
+=============================  =================================================
+Pins, outline, pin order       unchanged, as sign-off's frozen check shows
+``cmd_data[253]``,             driven by each lane's port register through a
+``cmd_data[509]``              BUFx2 at the pin, like every other command bit,
+                               so they get the same output arcs as their
+                               neighbours in place of a constant 0
+``cmd_data[255:254]``,         still 0
+``cmd_data[511:510]``
+``ID``                         reads 0x4353_0102 (revision 1, two lanes)
+Scan chains                    chains 0, 1 and 4 hold 1,662 flops and chain 2
+                               holds 1,663, the others as in release 1.0.1;
+                               a full load still takes 1,663 shift cycles at
+                               most
+Clocks, supply, keep-out       unchanged; eight flops more on the ``clk`` tree
+=============================  =================================================
