@@ -683,7 +683,7 @@ Pins, outline, pin order       unchanged, as sign-off's frozen check shows
 ``ID``                         reads 0x4353_0102 (revision 1, two lanes)
 Scan chains                    chains 0, 1 and 4 hold 1,662 flops and chain 2
                                holds 1,663, the others as in release 1.0.1;
-                               a full load still takes 1,663 shift cycles at
-                               most
+                               a full load takes 1,663 shift cycles, two
+                               more than before
 Clocks, supply, keep-out       unchanged; eight flops more on the ``clk`` tree
 =============================  =================================================

@@ -40,7 +40,9 @@ Closed
   M9 straps of 1.7 um at 5.4 um, and a grid of six M5 pairs over each regfile
   (``runs/grid-lanes2.rst``).
 * The scan flush through all 16 chains (25,091 flops) on the final database,
-  without delays.
+  without delays, and with the delays of SS and FF and the cell models' timing
+  checks, with no violation since the shift constraints raise ``pclk`` half a
+  period after ``clk`` (release 1.0.1, ``runs/shift-lanes2.rst``).
 * Equivalence of the routed netlist with the RTL, with ``scan_en`` at 0 and the
   scan outputs removed.
 * The bus plan: every segment of the six wide buses keeps to its layers, stays off
@@ -68,14 +70,6 @@ Open
   eight reach 1.757. Three RTL changes were measured and none kept, because each
   costs the 64-queue workload its 2.000 (``doc/design_review.rst``, section
   Lockstep throughput; row in ``signoff/pending``).
-* The timed scan flush fails: with delays at SS and FF the chains shift
-  correctly, but the cell models' timing checks report 444 violations at SS and
-  119 at FF. Every one is on the functional ``D`` input of one of seven flops of
-  the register block, which shift deselects, fed from ``pclk`` flops that the
-  bench clocks on the same edge as ``clk``. The shift constraints leave that
-  crossing untimed for hold, and the models check ``D`` whatever the scan
-  enable. The scan inputs agree with static timing (``tests/scan/README.rst``,
-  section Timed flush).
 * Static IR drop with the bump array moved: the assumed position gives VDD
   2.63% and VSS 1.85%, half a pitch in y 2.84% and in both 2.75%, but half a
   pitch in x reaches 3.12% on VSS, the worst corner offsets 3.68% (VDD) and
