@@ -175,8 +175,10 @@ Not done
 
 * The whole sign-off of the ECO configuration, and ``make signoff`` over both
   configurations.
-* The timed scan flush, the targets, the clock report, the power sources and
-  the views on the ECO database.
+* The targets, the clock report, the power sources and the views on the ECO
+  database. The timed scan flush ran on it (``make scan-flush-timed
+  SCAN_DB=build/eco1/results/6_final.odb`` with its SPEF) and passed at SS and
+  FF with no timing-check row, 16 chains of 25,099 flops, the longest 1,663.
 * Mutants and coverage on the patched copy.
 * The integration notes and the bus plan for revision 1, and CI for the ECO.
 * The frozen table keeps only ports, pins, pin order and outline. No start
