@@ -1,3 +1,71 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 of Urmia-CSE is commit 2d88625. It is release 1.0 with the shift
+constraints and the scan flush bench raising ``pclk`` half a period after
+``clk``, so that the paths between the two clocks are timed in shift, and with
+the timing figures of ``runs/signoff.csv`` renewed for them
+(``runs/shift-lanes2.rst``). The RTL, the bench, the functional constraints
+and the flow are those of release 1.0, and so is the layout: the routed
+netlist and the DEF have the MD5 ``23495424`` and ``9d96a1b6`` of release 1.0.
+
+Sign-off
+--------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--release`` ran from a clean
+checkout of commit 2d88625 with an empty build folder and an empty home
+folder, from 05:59. It rebuilt the layout to GDS and ran every own check, and
+every own check passed:
+
+============================  ======================================================
+Check                         Result
+============================  ======================================================
+equiv-final                   ``EQUIVALENCE PASS``
+latency                       5 cycles (at most 6), 7 cycles (at most 9)
+four-state-reset              four seeds, no control output unknown after reset
+restart-select-proof          proof passes
+window-check                  12 of 12 runs with the slot window checker
+coverage                      lines 99.8%, branches 99.3% (bar 90%)
+scan-flush                    ``SCAN PASS chains=16 flops=25091 longest=1661``
+scan-flush-timed              ``SCAN PASS`` with 0 timing-check violations at SS
+                              (539 s) and at FF (554 s)
+targets, clock-report,        pass
+power-sources
+views-check                   pass, the shift timing models within 3.5 ps
+============================  ======================================================
+
+The recipe's sign-off step, ``signoff run signoff/urmia_cse.toml -j 8
+--release``, was killed by the machine running out of memory at 06:54, 10
+minutes in, when a partial sign-off run of the ECO configuration and a CI run
+shared the machine with it. Its checks up to then had passed. The same command
+then ran in the same checkout on the same build, with only a CI run beside it
+for part of the time, from 07:02 to 09:13 (7,780 s),
+and its last line is::
+
+    SIGNOFF PASS urmia_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check passed (3 of 3): the checkout sits beside the folder that
+holds the locked files. The figures equal those of release 1.0, because the
+routed netlist and the DEF are the same (MD5 ``23495424`` and ``9d96a1b6``):
+setup +40.8 ps (func, SS), hold +9.7 ps (func, FF), clk port skew 27.2 ps, the
+static drop 2.63% (18.4 mV), 269.8 mW on the sustained workload, mutants 86.7%
+over all modules and 90% in control logic, die 77,852.9 um2 and 118,613
+synthesised cells. In shift, setup is now +1,277.5 ps at SS (+545.3 before)
+and hold +9.9 ps at FF. The record check compared 25 figures with
+``runs/signoff.csv`` and passed.
+
+Release 1.0.1 is signed off: one clean-checkout run gave SIGNOFF PASS with the
+release bars, and every own check passed.
+
+Open items
+----------
+
+The open items of release 1.0 below stand, except the timed scan flush, which
+passes. ECO 1, interface revision 1, is made on this release's database
+(``runs/eco1-lanes2.rst``) and is not released.
+
+
+
 Release 1.0
 ===========
 

@@ -7,11 +7,12 @@ figure. The README keeps only the short list of open items.
 Closed
 ------
 
-* The sign-off command: ``make signoff`` from a clean checkout of commit 48124b5
-  gives SIGNOFF PASS, 28 checks passed (``runs/signoff-release.rst``), and the
-  release run gives SIGNOFF PASS (``doc/release.rst``). The design is still not
-  signed off by the project's rule, because the timed scan flush, an own check,
-  fails (see Open).
+* Release 1.0.1 (commit 2d88625) is signed off: in a clean checkout with an
+  empty build folder, ``make signoff`` rebuilt the layout, and every own check
+  passed, the timed scan flush included. Its sign-off step was stopped by the
+  machine running out of memory, and the same command with ``--release`` then
+  ran in that checkout on that build: ``SIGNOFF PASS urmia_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+  (``doc/release.rst``, ``runs/shift-lanes2.rst``).
 
 * The specification (``doc/interface.rst``), the plan with its derived sizes, and
   both protocol models (``doc/model.rst``).
@@ -58,6 +59,14 @@ Closed
 
 Open
 ----
+
+* ECO 1 (interface revision 1) is made on the release 1.0.1 database by ``make
+  eco1`` and meets its goals (26 cells added, 3 removed, 75 nets rerouted, no
+  marker), and sign-off's structure, bench, equiv and frozen checks pass on its
+  configuration, and both scan flushes pass on its database. Its whole sign-off, its
+  other own checks, mutants
+  and coverage on the patched copy, the hand-off views, the integration notes,
+  the bus plan, CI and release 1.1 are not done (``runs/eco1-lanes2.rst``).
 
 * Global route ends 10 tracks over its derated capacity, one track on each of
   ten gcells, six of them on M6 beside the via stacks over the memory columns'

@@ -17,15 +17,20 @@ the wide buses' stations in orange. The full layout picture is
 
 ## Status
 
-The design is **not signed off** by the project's rule, which asks for SIGNOFF PASS
-and every own check passing. `make signoff` from a clean checkout of commit 48124b5
-(release 1.0), with an empty build folder, gives SIGNOFF PASS (28 checks pass, the rest
-have nothing to judge; `runs/signoff-release.rst`), but one own check fails: the timed
-scan flush reports timing-check violations across the `pclk` to `clk` crossing in
-shift (listed below). A clean-checkout `make signoff` of c82e715 gave the same: SIGNOFF
-PASS, then `signoff: failed: scan-flush-timed`. The RTL is frozen at commit f3d0161,
-and every figure in the table comes from the 48124b5 run or from the bench and own
-checks of the same commit, unless the row names another run.
+Release 1.0.1 (commit 2d88625) is **signed off**: in a clean checkout of that commit with
+an empty build folder, `make signoff` rebuilt the layout to GDS and every own check
+passed, the timed scan flush included, and its sign-off step with the release bars ended
+`SIGNOFF PASS urmia_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+That step was first killed when the machine ran out of memory and was then
+run again, the same command in the same checkout (`doc/release.rst`). Release 1.0.1 is
+release 1.0 with the shift constraints and the scan bench raising `pclk` half a period
+after `clk`, so the layout and the RTL (frozen at f3d0161) are those of 1.0. Every figure
+in the table comes from that run or from the bench and own checks of the same commit,
+unless the row names another run.
+
+ECO 1 (interface revision 1: the reissue mark in command bit 253 and the revision in
+`ID`) is made on the release 1.0.1 database by `make eco1` and meets its own goals, but
+its whole sign-off and release 1.1 are still open (`runs/eco1-lanes2.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,14 +39,14 @@ checks of the same commit, unless the row names another run.
 | R beat to bank write | at most 6 cycles | 5 cycles | `make latency` |
 | Prefetch read to `cmd_valid` | at most 9 cycles | 7 cycles | `make latency` |
 | Restart select | one cycle, register to register | one register stage, setup slack +61.0 ps, no exception | `make targets` |
-| Core clock | setup and hold met at 1.11 GHz, every corner and mode | setup +40.8 ps (func, SS), hold +9.7 ps (func, FF); shift +545.3 / +9.9 ps; clk port skew 27.2 ps (at most 45) | `runs/signoff-release.rst` |
+| Core clock | setup and hold met at 1.11 GHz, every corner and mode | setup +40.8 ps (func, SS), hold +9.7 ps (func, FF); shift +1,277.5 / +9.9 ps; clk port skew 27.2 ps (at most 45) | `runs/shift-lanes2.rst`, release 1.0.1 |
 | SLVT share | at most 35% | 10.1% | `make targets` |
 | Outline | die at most 77,860 um2 | 228.54 x 340.65 um (77,852.9 um2) | sign-off goals |
 | Routing | signals M1 to M7, no violation | 0 router markers, no open or short; global route 10 tracks over its derated capacity | `runs/signoff-release.rst`, `runs/gates-lanes2.rst` |
 | Static IR drop | at most 3% a rail | VDD 2.63%, VSS 1.85% with the assumed bump array; up to 3.68% with it moved unless the corner is fed | `runs/signoff-release.rst`; `doc/power.rst` |
 | Port budgets | inputs and outputs in their budgets | met in both modes at every corner (output setup +96.3 ps, output hold +47.4 ps) | `runs/signoff-release.rst` |
 | Cells | about 80,000 | 118,613 synthesised, 154,662 placed at the end (taps and fill apart) | `runs/signoff-release.rst` |
-| Sign-off | SIGNOFF PASS and every own check passing | SIGNOFF PASS, 28 checks; own check `scan-flush-timed` fails | `runs/signoff-release.rst` |
+| Sign-off | SIGNOFF PASS and every own check passing | SIGNOFF PASS, 29 checks with the release bars, lock included; every own check passing | `doc/release.rst`, release 1.0.1 |
 
 ## Open items
 
@@ -49,14 +54,14 @@ checks of the same commit, unless the row names another run.
   tracks not kept); detailed routing has no marker.
 - Twelve queues in lockstep reach 1.990 descriptors per cycle, not 2.0 (review
   finding R1; three measured changes, none kept).
-- The timed scan flush fails: the chains shift correctly, but the cell models report
-  timing-check violations on the functional inputs of seven flops, which shift
-  deselects, across a `pclk` to `clk` crossing that the shift constraints leave
-  untimed for hold.
 - With the bump array moved, IR drop reaches 3.12% to 3.68% unless a pad of each
   rail feeds the north-east corner, which the integration notes require; VDD 2.63%
   at the assumed position is over the plan's 2.5% margin.
 - Cell count 118,613 against the 80,000 estimate.
+- ECO 1: the whole sign-off of its configuration, its targets, clock and power checks,
+  views, mutants and coverage on the patched copy, the bus plan, CI and release 1.1
+  are not done. Sign-off's structure, bench, equiv and frozen checks and both scan
+  flushes pass on it.
 
 The whole list, with closed items, is `doc/status.rst`; the runs are in `runs/`.
 
@@ -79,6 +84,7 @@ the whole sign-off, and fails at the end with the list of what failed.
 | `make scan-flush`, `make scan-flush-timed` | the scan flush on the routed netlist, without and with delays |
 | `make targets`, `make clock-report`, `make power-sources` | the own checks on the final database |
 | `make views` | the hand-off views into `build/views` |
+| `make eco1`, `make eco1-bench`, `make eco1-equiv` | ECO 1 on the routed database, the patched bench, the proof of the ECO netlist |
 | `make signoff` | everything above and the whole sign-off (outside CI) |
 
 The project needs the machine's `signoff` command, which is its sign-off, and the
