@@ -1,15 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] timing.tcl]
-read_corner_libraries {slow fast}
-read_db $::env(ECO_INPUT_DB)
+open_routing_session $::env(ECO_INPUT_DB)
 set block [ord::get_db_block]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-read_constraints $::env(FUNCTIONAL_SDC)
-
-# LAYERS
-# The flow's own settings of its global route step, which also hold scan_en
-# at 0 for timing.
-source $::env(FLOW_DIR)/grt_layers.tcl
 
 # NETS TO ROUTE
 # The earlier stages took the wires off every net whose pins changed, so these

@@ -1,11 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] timing.tcl]
-read_corner_libraries {slow fast}
-read_db $::env(ECO_INPUT_DB)
+open_routing_session $::env(ECO_INPUT_DB)
 set block [ord::get_db_block]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-read_constraints $::env(FUNCTIONAL_SDC)
-source $::env(FLOW_DIR)/grt_layers.tcl
 
 proc unwired_nets {} {
     set nets {}

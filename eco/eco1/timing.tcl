@@ -28,6 +28,18 @@ proc read_corner_libraries {corners} {
     }
 }
 
+# ROUTING SESSION
+# Both corners, the wire settings and the flow's own layer settings of its
+# global route step, which also hold scan_en at 0 for timing. The flow's files
+# are read at the top level, as the flow reads them.
+proc open_routing_session {database} {
+    read_corner_libraries {slow fast}
+    read_db $database
+    uplevel #0 [list source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
+    read_constraints $::env(FUNCTIONAL_SDC)
+    uplevel #0 [list source $::env(FLOW_DIR)/grt_layers.tcl]
+}
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival of the built tree.
 proc read_constraints {sdc} {
