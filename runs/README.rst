@@ -36,6 +36,7 @@ Run                                      Stage         WNS     TNS         Hold 
 `grt-lanes2-clear`_, no memory stacks    global route  +20.8   0           +10.1    2         not run  not run
 `signoff-release`_, clean checkout       sign-off      +40.8   0           +9.7     10        0        21,737
 `shift-lanes2`_, shift constraints       sign-off      +40.8   0           +9.7     10        not run  21,737
+`shift-lanes2`_, clean checkout 1.0.1    sign-off      +40.8   0           +9.7     10        0        21,737
 `eco1-lanes2`_, ECO on release 1.0.1    final         +42.0   0           +9.8     0 added   0        not run
 =======================================  ============  ======  ==========  =======  ========  =======  ==========
 

@@ -77,3 +77,19 @@ because the paths between the clocks that bounded it at +545.3 ps have half a
 period. Shift hold ends on the same path as before (+9.9 ps at FF). Every
 timing check of the record run passed: slack 36 of 36, clocks 16 of 16,
 constrained 19 of 19, exceptions 3 of 3 and sdc 21 of 21.
+
+Clean-checkout sign-off
+-----------------------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--release`` of commit 2d88625 with
+empty build and home folders passed every own check. Its sign-off step was
+killed by the machine running out of memory at 06:54, ten minutes in, with
+its checks up to then passing, while a partial run on the ECO configuration
+and a CI run shared the machine. The same command then ran again in that
+checkout on that build, from 07:02 to 09:13, and ended::
+
+    SIGNOFF PASS urmia_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check passed, drc passed 3 of 3 and routing 6 of 6, and record
+compared 25 figures with ``runs/signoff.csv``. The release note gives the
+figures.
