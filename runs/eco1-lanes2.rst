@@ -184,3 +184,10 @@ Not done
 * The frozen table keeps only ports, pins, pin order and outline. No start
   cell moved, so placement with the three removed cells excepted could be held
   as well, and has not been tried.
+* Two procedures of the ECO repeat ones of the flow's hooks: the marker
+  parser of ``eco/eco1/route.tcl`` is that of ``flow/route_eco.tcl``, and the
+  clock port walk of ``eco/eco1/place.tcl`` is that of
+  ``flow/scan_stitch.tcl``. The hooks run their commands when sourced, so
+  sharing the procedures means moving them into a file of their own under
+  ``flow/``, which changes the stamps of the release's layout stages. That
+  was left for a change that rebuilds the layout anyway.
