@@ -16,13 +16,15 @@ reason = "bits 255 and 254 of each 256-bit command are 0 by the command layout o
 
 # START
 # Cells and wires of the release that the change does not touch stay as they are.
-# The eight new flops join the clock tree and the chains, and the route ECO may
-# resize, add or move cells on the touched paths, so the netlist, the logic and
-# the clock tree are not held.
+# No start cell moves; the three gates of the old ID bit 8 cone are removed, and
+# are the only exceptions to placement. The eight new flops join the clock tree
+# and the chains, and the new gates change the netlist and the logic, so those
+# and the clock tree are not held.
 [frozen]
 start = "build/flow/results/asap7/urmia_cse/lanes2/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "interface revision 1 on the routed database of release 1.0.1"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_179794_", "_199091_", "_199092_"]
+reason = "interface revision 1 on the routed database of release 1.0.1; the excepted cells are the dead gates of the revision 0 ID bit 8"
 
 # GOALS
 # Set from the change's estimate before the first ECO run (runs/eco1-lanes2.rst).
