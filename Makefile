@@ -34,14 +34,21 @@ bench: tb-run
 four-state: tb-four-state
 
 # LATENCY BOUNDS
-build/latency/files.f: design.json tests/latency/latency_tb.sv
-	mkdir -p build/latency
-	printf '%s\n' $(shell jq -r '.files[]' design.json) rtl/macros/*.sv tb/cells/*.sv tests/latency/latency_tb.sv > $@
+# LATENCY_SOURCE names a tree laid out as this one, such as the ECO's patched
+# copy, whose design description lists the RTL files to measure. Both paths
+# are relative to the project's root.
+LATENCY_SOURCE ?= .
+LATENCY_BUILD ?= build/latency
 
-latency: build/latency/files.f
-	$(SIM_FOUR_STATE) -f $< --top latency_tb --seed 1 > build/latency/latency.log 2>&1; \
-	  status=$$?; grep "^LATENCY" build/latency/latency.log; \
-	  [ $$status -eq 0 ] && grep -q "^LATENCY PASS" build/latency/latency.log
+$(LATENCY_BUILD)/files.f: $(LATENCY_SOURCE)/design.json tests/latency/latency_tb.sv
+	mkdir -p $(LATENCY_BUILD)
+	printf '%s\n' $(addprefix $(LATENCY_SOURCE)/,$(shell jq -r '.files[]' $(LATENCY_SOURCE)/design.json)) \
+	  $(LATENCY_SOURCE)/rtl/macros/*.sv $(LATENCY_SOURCE)/tb/cells/*.sv tests/latency/latency_tb.sv > $@
+
+latency: $(LATENCY_BUILD)/files.f
+	$(SIM_FOUR_STATE) -f $< --top latency_tb --seed 1 > $(LATENCY_BUILD)/latency.log 2>&1; \
+	  status=$$?; grep "^LATENCY" $(LATENCY_BUILD)/latency.log; \
+	  [ $$status -eq 0 ] && grep -q "^LATENCY PASS" $(LATENCY_BUILD)/latency.log
 
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
 signoff-ci:

@@ -324,3 +324,61 @@ eco1-equiv: $(ECO1_PROOF)/release_patched_equiv.v $(ECO1_RESULTS)/6_final.odb
 eco1-scan-flush:
 	$(MAKE) --no-print-directory -f Makefile scan-flush SCAN_DB=$(ECO1_RESULTS)/6_final.odb \
 	  SCAN_THREADS=$(ECO1_THREADS) SCAN_BUILD=$(CURDIR)/$(ECO1_BUILD)/scan
+
+# OWN CHECKS ON THE ECO DATABASE
+# The release's own checks with the ECO's database, parasitics, scan chains and
+# patched RTL, each into a folder of its own under the ECO's build. The ECO's
+# database is named with -o where a check would otherwise walk the ECO's
+# stages again with its own settings.
+ECO1_DB := $(ECO1_RESULTS)/6_final.odb
+ECO1_CHECKS_BUILD := $(ECO1_BUILD)/checks
+
+.PHONY: eco1-signoff-ci eco1-scan-flush-timed eco1-targets eco1-clock-report eco1-power-sources eco1-views eco1-views-check \
+	eco1-own-checks
+
+eco1-scan-flush-timed:
+	$(MAKE) --no-print-directory -f Makefile scan-flush-timed SCAN_DB=$(ECO1_DB) \
+	  SCAN_THREADS=$(ECO1_THREADS) SCAN_BUILD=$(CURDIR)/$(ECO1_BUILD)/scan
+
+# The latency bench and the restart select read the patched copy. The ECO
+# places cells on the routed database, so its placed database is the one
+# after its own legalisation.
+eco1-targets:
+	$(MAKE) --no-print-directory -f Makefile targets -o $(ECO1_DB) \
+	  PLACED_DB=$(CURDIR)/$(ECO1_RESULTS)/2_place.odb FINAL_DB=$(CURDIR)/$(ECO1_DB) LAYOUT_DB=$(CURDIR)/$(ECO1_DB) \
+	  TARGETS_BUILD=$(CURDIR)/$(ECO1_CHECKS_BUILD) LATENCY_SOURCE=$(ECO1_SRC) LATENCY_BUILD=$(ECO1_BUILD)/latency \
+	  DESIGN_FILES="$(ECO1_RTL)"
+
+eco1-clock-report:
+	mkdir -p $(ECO1_REPORTS)/clock
+	$(MAKE) --no-print-directory -f Makefile clock-report -o $(ECO1_DB) CLOCK_DB=$(ECO1_DB) \
+	  CLOCK_SPEF=$(ECO1_RESULTS)/6_final.spef FLOW_REPORTS=$(CURDIR)/$(ECO1_REPORTS)/clock
+
+# The ECO leaves the supply grid as it was, so the feed points drawn from its
+# DEF into copies of the committed files must leave them as they are.
+eco1-power-sources:
+	mkdir -p $(ECO1_CHECKS_BUILD)
+	cp signoff/urmia_cse.power.toml $(ECO1_CHECKS_BUILD)/power.toml
+	cp signoff/urmia_cse.single.toml $(ECO1_CHECKS_BUILD)/single.toml
+	python3 $(POWER_SCRIPT) $(ECO1_RESULTS)/6_final.def --pads $(ECO1_CHECKS_BUILD)/power.toml \
+	  --single $(ECO1_CHECKS_BUILD)/single.toml
+	cmp signoff/urmia_cse.power.toml $(ECO1_CHECKS_BUILD)/power.toml
+	cmp signoff/urmia_cse.single.toml $(ECO1_CHECKS_BUILD)/single.toml
+	signoff validate signoff/urmia_cse_eco1.toml
+	@echo "eco1-power-sources: the ECO database gives the committed feed points"
+
+ECO1_VIEWS = VIEWS_RESULTS=$(CURDIR)/$(ECO1_RESULTS) VIEWS_BUILD=$(CURDIR)/$(ECO1_BUILD)/views \
+	VIEWS_STAMPS=$(CURDIR)/$(ECO1_STAMPS)
+
+eco1-views:
+	$(MAKE) --no-print-directory -f Makefile views -o $(ECO1_DB) $(ECO1_VIEWS)
+
+eco1-views-check:
+	$(MAKE) --no-print-directory -f Makefile views-check -o $(ECO1_DB) $(ECO1_VIEWS)
+
+ECO1_OWN_CHECKS = eco1-equiv eco1-scan-flush eco1-scan-flush-timed eco1-targets eco1-clock-report \
+	eco1-power-sources eco1-views-check
+
+# SIGN-OFF GROUPS OF THE ECO RUN ON EVERY LANDING
+eco1-signoff-ci: $(ECO1_BUILD)/design.json
+	signoff run signoff/urmia_cse_eco1.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/eco1_ci

@@ -2,7 +2,8 @@ TARGETS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 include $(TARGETS_ROOT)/tools/checks.mk
 
 TARGETS_SCRIPTS = $(TARGETS_ROOT)/scripts/targets
-TARGETS_BUILD = $(TARGETS_ROOT)/build/checks
+TARGETS_BUILD ?= $(TARGETS_ROOT)/build/checks
+LATENCY_BUILD ?= build/latency
 SELF_TEST_BUILD = $(TARGETS_BUILD)/self_test
 
 # DATABASES
@@ -54,7 +55,7 @@ target-utilisation:
 target-latency:
 	mkdir -p $(TARGETS_BUILD)
 	$(MAKE) --no-print-directory -C $(TARGETS_ROOT) latency > $(TARGETS_BUILD)/latency_bench.log 2>&1; \
-	bench=$$?; python3 $(TARGETS_SCRIPTS)/latency_figures.py $(TARGETS_ROOT)/build/latency/latency.log; \
+	bench=$$?; python3 $(TARGETS_SCRIPTS)/latency_figures.py $(TARGETS_ROOT)/$(LATENCY_BUILD)/latency.log; \
 	figures=$$?; [ $$bench -eq 0 ] || echo "FAIL latency bench exited with $$bench"; \
 	[ $$bench -eq 0 ] && [ $$figures -eq 0 ]
 

@@ -40,7 +40,7 @@ VIEWS_FILES = $(VIEWS_BUILD)/urmia_cse.gds $(VIEWS_BUILD)/urmia_cse.lef \
 views: $(VIEWS_FILES)
 	cd $(VIEWS_BUILD) && sha256sum $(notdir $(VIEWS_FILES)) > manifest.sha256
 	{ echo "commit $$(git -C $(VIEWS_ROOT) rev-parse HEAD)"; echo "layout $(VIEWS_RESULTS)"; \
-	  git -C $(VIEWS_ROOT) status --porcelain -- constraints scripts/views flow rtl design.json; \
+	  git -C $(VIEWS_ROOT) status --porcelain -- constraints scripts/views flow rtl design.json eco; \
 	  cd $(VIEWS_ROOT) && cat $(VIEWS_STAMPS)/*.stamp | grep -E '^[0-9a-f]{64}  ' | sha256sum -c --quiet \
 	  && echo "layout stamps match the commit" || echo "layout stamps missing or differing from the commit"; } > $(VIEWS_BUILD)/record.txt
 	cat $(VIEWS_BUILD)/record.txt
