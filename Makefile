@@ -86,11 +86,12 @@ equiv-final: final
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_final
 
 # CONTINUOUS INTEGRATION
-# Fourteen steps, one make call each, so that the checks after the flow find
+# Seventeen steps, one make call each, so that the checks after the flow find
 # the final database. The flow runs at full size through detailed routing to
-# GDS.
+# GDS, then ECO 1 on its database to GDS, with the sign-off groups of the
+# patched copy and the scan flush of the ECO database.
 CI_STEPS = signoff-ci latency coverage four-state-reset restart-select-proof window-check final equiv-final early \
-	check-floorplan scan-flush targets clock-report self-test
+	check-floorplan scan-flush targets clock-report self-test eco1 eco1-signoff-ci eco1-scan-flush
 
 ci:
 	for step in $(CI_STEPS); do \
@@ -98,18 +99,34 @@ ci:
 	done
 
 # FULL SIGN-OFF (outside CI)
-# Every result is rebuilt to GDS, then each own check and the whole sign-off run
-# in turn. A miss is only noted on the way, so one miss hides no other, and the
-# recipe fails at the end with the list. SIGNOFF_ARGS=--release holds the
-# sign-off to the release bars.
+# Every result is rebuilt to GDS: the release's layout, then ECO 1 on it. Each
+# own check runs on the release's database, then on the ECO's, and last the
+# whole sign-off of each configuration, one after the other, since one run
+# takes most of the machine's memory. A miss is only noted on the way, so one
+# miss hides no other, and the recipe fails at the end with the list. A
+# configuration counts only when its last line is SIGNOFF PASS.
+# SIGNOFF_ARGS=--release holds both sign-off runs to the release bars.
 SIGNOFF_OWN_CHECKS = equiv-final latency four-state-reset restart-select-proof window-check coverage scan-flush \
 	scan-flush-timed targets clock-report power-sources views-check
+SIGNOFF_CONFIGS = signoff/urmia_cse.toml signoff/urmia_cse_eco1.toml
 
 signoff: final
 	@failed=""; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/urmia_cse || failed="$$failed sign-off"; \
+	if $(MAKE) --no-print-directory eco1; then \
+	  for check in $(ECO1_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  done; \
+	else failed="$$failed eco1"; fi; \
+	mkdir -p build/signoff; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); log=build/signoff/$$name.log; \
+	  echo "signoff: $$config, log $$log"; \
+	  signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$$name > $$log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|ERROR|OPEN) |^SIGNOFF ' $$log; \
+	  [ $$status -eq 0 ] && tail -1 $$log | grep -q '^SIGNOFF PASS ' || failed="$$failed sign-off:$$name"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every own check passed"
+	echo "signoff: every own check passed on both databases, and both configurations signed off"
