@@ -382,8 +382,75 @@ What the global route shows:
   station's write data runs up to 384 um. These are the segments whose
   stations are not where the plan puts them.
 
+Interface revision 1
+--------------------
+
+ECO 1 (``make eco1``, record `eco1-lanes2`_) adds the reissue mark to bit 253
+of each lane's command: one flop beside the tag in each of the lane's two
+stages, one in the command register and one in the port register, and an
+output buffer at each of the two pins. Only the command bus gains wires. The
+two command segments, re-reported on the ECO database with the same script
+and rules (``make eco1-targets``, the bus check of ``make targets`` on that
+database), against the release database in the table above, which is the
+start of the ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 28 10 10 8
+
+   * - Segment
+     - Bits
+     - Slack (ps)
+     - Use of M4 to M7
+     - Repeaters
+     - Longest hop (um)
+     - Result
+   * - lane to command and port registers, release
+     - 1,012
+     - 215.1
+     - M4 19%, M5 60%, M6 11%, M7 11%
+     - 1,210
+     - 100
+     - pass
+   * - lane to command and port registers, ECO 1
+     - 1,016
+     - 214.9
+     - M4 18%, M5 58%, M6 11%, M7 12%
+     - 1,214
+     - 121
+     - pass
+   * - port register to south pins, release
+     - 512
+     - 106.3
+     - M4 12%, M5 45%, M6 3%, M7 40%
+     - 1,012
+     - 135
+     - pass
+   * - port register to south pins, ECO 1
+     - 512
+     - 104.7
+     - M4 13%, M5 45%, M6 3%, M7 40%
+     - 1,016
+     - 135
+     - pass
+
+Both segments keep to their planned layers and cross no keep-out. The lane
+segment counts four more bits and four more repeaters: the inverters behind
+the new QN-only flops. Its longest hop grew from 100 to 121 um. The ECO takes
+the port register's select from the layout as it stood, and that net now
+also reaches the AO32 that selects the new port bit of lane 0; in the ECO's
+DEF its loads span 121.8 um, the longest of any net that a new cell joined
+apart from the clock leaves. The pin
+segment counts the same 512 bits, since bits 253 and 509 were wires to a
+constant before, and two more repeaters, the new output buffers. The slack
+of every segment, the AXI R pins included, moved by up to 1.6 ps, because the
+port budgets count from the register nearest the mean clock arrival, which
+the eight new flops moved 1.64 ps later; the cells of those paths did not
+change.
+
 .. _cts-lanes2-gates: ../runs/cts-lanes2-gates.rst
 .. _grt-lanes2: ../runs/grt-lanes2.rst
 .. _route-lanes2: ../runs/route-lanes2.rst
 .. _grid-lanes2: ../runs/grid-lanes2.rst
 .. _gates-lanes2: ../runs/gates-lanes2.rst
+.. _eco1-lanes2: ../runs/eco1-lanes2.rst

@@ -667,8 +667,9 @@ Interface revision 1
 ECO 1 makes interface revision 1 (interface note, section Interface revision
 1) on the routed database of release 1.0.1 (``make eco1``, record
 ``runs/eco1-lanes2.rst``). For the quadrant it changes the following. The
-figures are from that ECO database. Its views have not been built yet, so
-the timing models and the abstract of revision 1 are not available.
+figures are from that ECO database and its views (``make eco1-views`` into
+``build/eco1/views``, the same fourteen files as the release's, made the
+same way, one corner a session).
 
 =============================  =================================================
 Item                           Revision 1
@@ -686,4 +687,23 @@ Scan chains                    chains 0, 1 and 4 hold 1,662 flops and chain 2
                                a full load takes 1,663 shift cycles, two
                                more than before
 Clocks, supply, keep-out       unchanged; eight flops more on the ``clk`` tree
+Abstract                       the same 1,855 pins in the same 1,936 shapes,
+                               keep-out open
+Timing models                  ``cmd_data[253]`` and ``cmd_data[509]`` gain
+                               the rising-edge arcs from ``clk`` that their
+                               neighbours have: 6,820 arcs in each functional
+                               model and 6,812 in each shift model, eight more
+                               than release 1.0.1's. At SS the first entry of
+                               the rise table reads 565.1 ps for bit 253 and
+                               522.4 ps for bit 509, against 528.5 ps for
+                               bit 252. ``cmd_data[255:254]`` and
+                               ``[511:510]`` keep no arc.
 =============================  =================================================
+
+``make eco1-views-check`` passed on these views: every LEF pin on its DEF
+pin with the keep-out open, and each of the five models within 3.5 ps of the
+routed netlist with its parasitics at the model's corner, on every arc. The
+port budgets of the views count from the register nearest the mean clock
+arrival, which the new flops moved 1.64 ps later, so every output arc of the
+block moved by about that much; the quadrant takes the new models whole
+rather than patching the old ones.
