@@ -377,8 +377,37 @@ eco1-views-check:
 	$(MAKE) --no-print-directory -f Makefile views-check -o $(ECO1_DB) $(ECO1_VIEWS)
 
 ECO1_OWN_CHECKS = eco1-equiv eco1-scan-flush eco1-scan-flush-timed eco1-targets eco1-clock-report \
-	eco1-power-sources eco1-views-check
+	eco1-power-sources eco1-views-check eco1-mark-mutants
 
 # SIGN-OFF GROUPS OF THE ECO RUN ON EVERY LANDING
 eco1-signoff-ci: $(ECO1_BUILD)/design.json
 	signoff run signoff/urmia_cse_eco1.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/eco1_ci
+
+# MUTANTS OF THE MARK AND THE REVISION
+# Each mutant of eco/eco1/mark_mutants.py goes into a copy of the patched tree,
+# and the bench must fail at least one of its runs there. A mutant whose bench
+# does not build counts as a failure of this check, not as caught. The
+# mutant comment_only changes a comment, so the check must fail on it:
+# make eco1-mark-mutants ECO1_MARK_MUTANTS=comment_only.
+ECO1_MARK_MUTANTS ?= mark_stuck_0 mark_stuck_1 mark_lookup_only revision_0
+ECO1_MUTANT_RUNS := test=workload test=faults test=random,seed=1 test=random,seed=2 test=random,seed=3
+
+.PHONY: eco1-mark-mutants
+
+eco1-mark-mutants:
+	@survivors=""; \
+	for mutant in $(ECO1_MARK_MUTANTS); do \
+	  folder=$(ECO1_BUILD)/mutants/$$mutant; copy=$$folder/src; log=$$folder/bench.log; \
+	  python3 $(ECO1_SCRIPTS)/mark_mutants.py $(ECO1_SRC) $$copy $$mutant || exit 1; \
+	  design="$$(jq -r '.files[]' $$copy/design.json | sed "s|^|$$copy/|" | tr '\n' ' ')$$(ls $$copy/rtl/macros/*.sv $$copy/tb/cells/*.sv | tr '\n' ' ')"; \
+	  $(MAKE) --no-print-directory tb-run TB_BUILD=$$folder/tb TB_FILES="$(foreach file,$(TB_FILES),$$copy/$(file))" \
+	    TB_INCLUDE=$$copy/$(TB_INCLUDE) TB_DESIGN_FILES="$$design" TB_RUNS="$(ECO1_MUTANT_RUNS)" > $$log 2>&1; \
+	  status=$$?; \
+	  if [ ! -x $$folder/tb/obj/$(TB_TOP) ]; then tail -5 $$log; echo "eco1-mark-mutants: the bench of $$mutant did not build"; exit 1; fi; \
+	  failed=$$(grep -c '^FAIL test=' $$log); \
+	  if [ $$status -ne 0 ] && [ $$failed -gt 0 ]; then \
+	    echo "caught $$mutant: $$failed of $(words $(ECO1_MUTANT_RUNS)) runs failed, first: $$(grep -m 1 -e 'BENCH FAIL' -e 'expected' $$log | cut -c1-160)"; \
+	  else echo "SURVIVED $$mutant: every run passed"; survivors="$$survivors $$mutant"; fi; \
+	done; \
+	if [ -n "$$survivors" ]; then echo "eco1-mark-mutants: survivors:$$survivors"; exit 1; fi; \
+	echo "eco1-mark-mutants: every mutant of the mark and the revision was caught"
