@@ -169,7 +169,7 @@ $(ECO1_STAMPS)/repair.stamp: $(ECO1_RESULTS)/2_place.odb FORCE
 $(ECO1_RESULTS)/3_repair.odb: $(ECO1_STAMPS)/repair.stamp
 	$(call eco1_stage,repair.tcl,ECO_MODE=func ECO_INPUT_DB=$(ECO1_RESULTS)/2_place.odb ECO_OUTPUT_DB=$(ECO1_RESULTS)/3_repair_func.odb,3_repair_func)
 	$(call eco1_stage,repair.tcl,ECO_MODE=shift ECO_INPUT_DB=$(ECO1_RESULTS)/3_repair_func.odb ECO_OUTPUT_DB=$@,3_repair_shift)
-	grep -hE '^(Hold|Setup|worst)' $(ECO1_LOGS)/3_repair_func.log $(ECO1_LOGS)/3_repair_shift.log
+	grep -hE '^(Hold|Setup|Slew|worst)' $(ECO1_LOGS)/3_repair_func.log $(ECO1_LOGS)/3_repair_shift.log
 
 # GLOBAL ROUTE
 # The stage fails if the route adds overflow, or leaves more than the
@@ -235,13 +235,16 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
 
 # REPORTS
 # One corner a session, on the extracted routes, for the ECO and the start.
+# The ECO's database must keep every slew and capacitance limit.
 $(ECO1_REPORTS)/timing.done: $(ECO1_RESULTS)/6_final.odb $(ECO1_SCRIPTS)/report.tcl
 	@for case in $(ECO1_CASES); do \
-	  corner=$${case%%:*}; mode=$${case##*:}; \
+	  corner=$${case%%:*}; mode=$${case##*:}; log=$(ECO1_REPORTS)/timing_$${corner}_$$mode.log; \
 	  $(ECO1_ENV) REPORT_CORNER=$$corner REPORT_MODE=$$mode REPORT_DB=$(ECO1_RESULTS)/6_final.odb \
 	    REPORT_SPEF=$(ECO1_RESULTS)/6_final.spef REPORT_PATCH=$(ECO1_CHANGE)/patch.tsv \
-	    $(ECO1_ROUTER) $(ECO1_SCRIPTS)/report.tcl > $(ECO1_REPORTS)/timing_$${corner}_$$mode.log 2>&1 \
-	    || { tail -20 $(ECO1_REPORTS)/timing_$${corner}_$$mode.log; exit 1; }; \
+	    $(ECO1_ROUTER) $(ECO1_SCRIPTS)/report.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep "^Limits: " $$log | sed "s/^/$$corner $$mode: /"; \
+	  grep -q "^Limits: 0 pins" $$log || { echo "eco1: limits broken at $$corner $$mode"; exit 1; }; \
 	done
 	touch $@
 

@@ -90,6 +90,81 @@ if {[dict size $added] > 0} {
     puts "Hold: [dict size $added] buffers, [unroute_cells $added] nets ripped up"
     read_parasitics
 }
+# SLEW AND LOAD
+# A new load on a start net lengthens that net's wire. Where a net with a
+# pin of a new cell breaks a slew or capacitance limit, the new cells' inputs
+# on it are split off behind a buffer at the driver, so the start's loads
+# keep their wire and the buffer drives the new stretch. Nets of the start
+# alone are not touched here; any limit still broken afterwards stops the
+# stage.
+proc limit_violators {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend found $name
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set new_cells [dict merge [patch_cells $::env(ECO_PATCH)] $added]
+# The nets are all found before the first buffer goes in, so a net that a
+# buffer has just made is not taken for one that breaks a limit.
+set broken {}
+foreach name [limit_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [dict exists $broken [$net getName]]} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal] && [dict exists $new_cells [[$iterm getInst] getName]]} {
+            lappend loads [sta::db_to_sta_pin $iterm]
+        }
+    }
+    if {$driver ne "" && [llength $loads] > 0} {
+        dict set broken [$net getName] [list $driver $loads]
+    }
+}
+set split {}
+dict for {net_name found} $broken {
+    lassign $found driver loads
+    lassign [$driver getAvgXY] found x y
+    set name eco1_${mode}_split[expr {[dict size $split] + 1}]
+    set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
+    set inst [$block findInst [get_full_name $buffer]]
+    dict set split $net_name $inst
+    dict set added [$inst getName] $inst
+    puts [format "Slew: net %s of %s, %d new loads behind buffer %s" $net_name \
+        [plain_name [[$driver getInst] getName]] [llength $loads] [plain_name [$inst getName]]]
+}
+if {[dict size $split] > 0} {
+    set buffers {}
+    dict for {net inst} $split {
+        dict set buffers [$inst getName] $inst
+    }
+    legalise $buffers
+    puts "Slew: [dict size $buffers] buffers, [unroute_cells $buffers] nets ripped up"
+    read_parasitics
+}
+set left [limit_violators]
+puts "Slew and load: [llength $left] pins over their limits"
+if {[llength $left] > 0} {
+    puts "  [join [lrange $left 0 9] "\n  "]"
+    error "repair: [llength $left] pins break a slew or capacitance limit"
+}
+
 report_change_pins $pins "$mode after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

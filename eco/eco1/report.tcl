@@ -25,3 +25,11 @@ report_checks -path_delay min -group_path_count 3 -format end -digits 2
 if {$::env(REPORT_PATCH) ne ""} {
     report_change_pins [change_pins $::env(REPORT_PATCH)] "pin $corner $mode"
 }
+
+# SLEW AND LOAD LIMITS
+with_output_to_variable limits {
+    report_check_types -max_slew -max_capacitance -violators
+}
+set over [regexp -all -line {\(VIOLATED\)$} $limits]
+puts $limits
+puts "Limits: $over pins over a slew or capacitance limit"
