@@ -414,9 +414,9 @@ start of the ECO:
      - pass
    * - lane to command and port registers, ECO 1
      - 1,016
-     - 214.9
-     - M4 18%, M5 58%, M6 11%, M7 12%
-     - 1,214
+     - 215.3
+     - M4 19%, M5 58%, M6 11%, M7 12%
+     - 1,215
      - 121
      - pass
    * - port register to south pins, release
@@ -428,25 +428,29 @@ start of the ECO:
      - pass
    * - port register to south pins, ECO 1
      - 512
-     - 104.7
+     - 104.8
      - M4 13%, M5 45%, M6 3%, M7 40%
      - 1,016
      - 135
      - pass
 
 Both segments keep to their planned layers and cross no keep-out. The lane
-segment counts four more bits and four more repeaters: the inverters behind
-the new QN-only flops. Its longest hop grew from 100 to 121 um. The ECO takes
-the port register's select from the layout as it stood, and that net now
-also reaches the AO32 that selects the new port bit of lane 0; in the ECO's
-DEF its loads span 121.8 um, the longest of any net that a new cell joined
-apart from the clock leaves. The pin
+segment counts four more bits and five more repeaters: the inverters behind
+the new QN-only flops, and one buffer at the driver of the port register's
+select. The ECO takes that select from the layout as it stood, and the AO32
+that selects lane 0's new port bit stands 121.8 um from it. Hung on the
+select's own net, that load took its slew to 0.339 ns at SS against the
+0.32 ns limit (sign-off's electrical check on the ECO's first database), so
+the ECO's repair now gives the new load a buffer beside the driver, and the
+start's loads keep their wire. That stretch is the segment's longest hop,
+121 um against 100 before. The pin
 segment counts the same 512 bits, since bits 253 and 509 were wires to a
 constant before, and two more repeaters, the new output buffers. The slack
-of every segment, the AXI R pins included, moved by up to 1.6 ps, because the
-port budgets count from the register nearest the mean clock arrival, which
-the eight new flops moved 1.64 ps later; the cells of those paths did not
-change.
+of every segment, the AXI R pins included, moved by up to 1.5 ps, because the
+port budgets count from the register nearest the mean clock arrival, and
+with the eight new flops that is another register
+(``g_lane[1].u_lane.decode_data[38]`` in place of ``[58]``); the cells of
+those paths did not change.
 
 .. _cts-lanes2-gates: ../runs/cts-lanes2-gates.rst
 .. _grt-lanes2: ../runs/grt-lanes2.rst

@@ -694,8 +694,8 @@ Timing models                  ``cmd_data[253]`` and ``cmd_data[509]`` gain
                                neighbours have: 6,820 arcs in each functional
                                model and 6,812 in each shift model, eight more
                                than release 1.0.1's. At SS the first entry of
-                               the rise table reads 565.1 ps for bit 253 and
-                               522.4 ps for bit 509, against 528.5 ps for
+                               the rise table reads 567.3 ps for bit 253 and
+                               524.2 ps for bit 509, against 528.5 ps for
                                bit 252. ``cmd_data[255:254]`` and
                                ``[511:510]`` keep no arc.
 =============================  =================================================
@@ -704,6 +704,7 @@ Timing models                  ``cmd_data[253]`` and ``cmd_data[509]`` gain
 pin with the keep-out open, and each of the five models within 3.5 ps of the
 routed netlist with its parasitics at the model's corner, on every arc. The
 port budgets of the views count from the register nearest the mean clock
-arrival, which the new flops moved 1.64 ps later, so every output arc of the
-block moved by about that much; the quadrant takes the new models whole
-rather than patching the old ones.
+arrival, which with the new flops is another register
+(``g_lane[1].u_lane.decode_data[38]`` in place of ``[58]``), so the port
+arcs of the block moved by a picosecond or two; the quadrant takes the new
+models whole rather than patching the old ones.

@@ -61,12 +61,20 @@ Open
 ----
 
 * ECO 1 (interface revision 1) is made on the release 1.0.1 database by ``make
-  eco1`` and meets its goals (26 cells added, 3 removed, 75 nets rerouted, no
-  marker), and sign-off's structure, bench, equiv and frozen checks pass on its
-  configuration, and both scan flushes pass on its database. Its whole sign-off, its
-  other own checks, mutants
-  and coverage on the patched copy, the hand-off views, the integration notes,
-  the bus plan, CI and release 1.1 are not done (``runs/eco1-lanes2.rst``).
+  eco1`` and meets its goals. Its first database passed 28 checks of a whole
+  sign-off and failed electrical: five pins of the port register's select net
+  at 0.339 ns against the 0.32 ns slew limit at SS, after the ECO hung the new
+  port bit's select gate on it 121.8 um away. The ECO's repair now buffers such
+  loads and its report fails on any pin over a limit; the second database has
+  no pin over a limit in its own report, and its own checks (equivalence, both
+  scan flushes, targets, clock report, feed points, views check) pass. Its whole
+  sign-off, ``make signoff`` over both configurations from a clean checkout, and
+  release 1.1 are not done (``runs/eco1-lanes2.rst``).
+* ECO 1: ``make eco1-mark-mutants`` catches a mark stuck at 0 or 1 and a
+  revision of 0, but not a mark taken from the slot lookup alone, which differs
+  only when a DONE that does not name the oldest command frees the slot while
+  its reissue waits for the saved count. No bench case makes that happen, so
+  the check fails and the survivor is listed.
 
 * Global route ends 10 tracks over its derated capacity, one track on each of
   ten gcells, six of them on M6 beside the via stacks over the memory columns'

@@ -116,41 +116,56 @@ whose layout is that of release 1.0.1 (routed netlist MD5 ``23495424``, DEF
   0.5 to 1.7 um away, and the chain record was rewritten (chains 0, 1, 2 and 4
   grow by two flops each, 25,099 flops in all).
 * Repair: two hold buffers on new scan hops, which started at 1.6 and 3.4 ps
-  of hold slack against a margin of 10 ps. No setup repair was needed.
-* Global and detailed route of the 66 touched nets, incrementally: 0 markers,
-  no net left open, no overflow added.
+  of hold slack against a margin of 10 ps. No setup repair was needed. Since
+  commit 88625eb the stage also checks slew and capacitance limits, and one
+  buffer at the driver of the port register's select now carries the new
+  AO32 of lane 0 (see Sign-off below).
+* Global and detailed route of the touched nets (66, then 67 with that
+  buffer), incrementally: 0 markers, no net left open, no overflow added.
 * Fill, supply connections, DEF, netlist, extraction and GDS.
 
 Results
 -------
 
-==========================  =========  ===========  ==========================
-Figure                      Goal       ECO          Release 1.0.1
-==========================  =========  ===========  ==========================
-Cells added                 at most 40 26           \-
-Cells removed               at most 5  3            \-
-Nets rerouted               at most 80 75           \-
-Router markers              0          0            0
-Global route overflow       no more    0 on the     0 by the same measure,
-                                       ECO's touch  10 at the flow's own
-                                                    global route
-Setup, func SS              met        +41.96 ps    +43.56 ps
-Hold, func FF               met        +9.78 ps     +9.99 ps
-New paths, setup and hold   met        +176.9 ps,   \-
-                                       +9.8 ps
-Scan flush                  pass       16 chains,   16 chains, 25,091 flops
-                                       25,099 flops
-==========================  =========  ===========  ==========================
+The ECO ran twice. Its first database (DEF MD5 ``52b59d27``, commit c27bec3's
+scripts) failed sign-off's electrical check on one net, and the second
+(``5770a6dd``, commit 88625eb) adds the buffer that mends it. Figures are of
+the second unless the column says otherwise.
 
-The timing figures are the ECO's own report on its extraction, one corner a
-session, for the ECO and for the start database the same way. They are not
-sign-off's figures. Setup at SS lost 1.6 ps on the same ``cmd_ready[0]`` path
-to lane 0's command clock gate, with the same cell delays. The eight new flops
-moved the register nearest the mean clock arrival, from which the port budgets
-count, 1.64 ps later. The worst hold at FF is now a new scan hop. The ECO
-counts 72 rerouted nets (26 new, 40 with other pins, 6 neighbours that the
-router moved), and sign-off's frozen check counts 75, which is the figure
-judged against the goal.
+==========================  ===========  ===========  ===========  ===============
+Figure                      Goal         ECO          First ECO    Release 1.0.1
+==========================  ===========  ===========  ===========  ===============
+Cells added                 at most 40   27           26           \-
+Cells removed               at most 5    3            3            \-
+Nets rerouted (ECO count)   at most 80   76           72           \-
+Router markers              0            0            0            0
+Global route overflow       no more      0 on the     0 on the     0 by the same
+                                         ECO's touch  ECO's touch  measure, 10 at
+                                                                   the flow's own
+                                                                   global route
+Setup, func SS (own)        met          +42.22 ps    +41.96 ps    +43.56 ps
+Hold, func FF (own)         met          +9.99 ps     +9.78 ps     +9.99 ps
+Pins over slew or load      0            0            5            0
+New paths, setup and hold   met          +173.7 ps,   +176.9 ps,   \-
+                                         +10.0 ps     +9.8 ps
+Scan flush, untimed/timed   pass         16 chains,   pass, pass   16 chains,
+                                         25,099       (0 timing    25,091 flops
+                                         flops, pass  rows)
+                                         and pass
+                                         (0 rows)
+==========================  ===========  ===========  ===========  ===============
+
+The goals were judged by sign-off on the first database (``goals`` 5 of 5:
+26 cells added, 3 removed, and its frozen count of nets rerouted, 75, against
+80). The figures of the second in the ECO's own count (``make eco1``,
+``build/eco1/reports/layout_changes.txt``) are 27, 3 and 76; sign-off's
+count on it is 79, in the partial run below.
+
+The timing figures marked own are the ECO's own report on its extraction,
+one corner a session, for the ECO and for the start database the same way.
+Sign-off's figures on the first database were setup +39.4 ps (func SS) and
+hold +7.8 ps, against +40.8 and +9.7 ps on the release. The worst hold at FF
+in the own report is a new scan hop.
 
 The final netlist compares equal to the patched synthesis on 30,477 endpoints
 by the same random simulation, which is no proof. The flow's equivalence
@@ -159,31 +174,119 @@ the patched RTL, because its guidance comes from the synthesis that made the
 netlist, and the ECO netlist comes from the release's synthesis. ``make
 eco1-equiv`` proves it in two steps through the release's synthesised netlist
 with the same patch applied, both with the flow's own target: the patched RTL
-against that netlist (139 s), then that netlist against the ECO netlist
-(194 s). Both pass.
+against that netlist, then that netlist against the ECO netlist. Both pass on
+both databases.
 
-Sign-off's structure, bench, equiv and frozen checks ran on the ECO
-configuration (``signoff run signoff/urmia_cse_eco1.toml --only
-frozen,goals,bench,equiv,rtl,structure``) and passed: structure 7 of 7, bench
-16 of 16 on the patched bench, equiv 6 of 6 against the patched RTL, frozen 4
-of 4 (ports, pins, pin order, outline). The run was stopped before goals and
-rtl had reported, to give memory to the release sign-off, so those two have
-not been judged.
+CI reproduced the first database exactly: a clean clone of 4824fff, with an
+empty home folder, built release 1.0.1 (DEF ``9d96a1b6``) and the ECO (DEF
+``52b59d27``) with the same checksums as the working copy.
+
+Sign-off
+--------
+
+Whole run on the first database, ``signoff run signoff/urmia_cse_eco1.toml -j
+8 --record`` in the working copy at commit 4824fff, 12:04 to 13:57 (113 min),
+with 24 GB of swap added to the machine after two earlier attempts were
+killed for memory (at ``-j 4`` with a clock report beside it, seven minutes
+in, and at ``-j 8`` alone, when the rtl check's reader was killed):
+
+  ``SIGNOFF FAIL urmia_cse_eco1 (not signed off): 28 passed; failed:
+  electrical; not applicable: antenna, rebuilt, levels, faults, record``
+
+* electrical: ``slew/func/SS`` and ``slew/shift/SS``, 5 pins over, worst
+  ``eco1_cell2/A1`` 0.339 ns (at most 0.32), all on the port register's select
+  net of lane 0 (``net16811``, driven by an INVx1), to which the ECO had added
+  the AO32 of the new port bit 121.8 um away. The ECO's repair had not
+  checked slew at all; its own estimate of that net read 0.400 ns.
+* Passed: lock, placement, size, structure, grid, bench 16 of 16 on the
+  patched bench, design, coverage 3 of 3 on the patched copy, frozen 6 of 6
+  (ports, pins, pin order, outline and placement with the three removed
+  gates excepted), equiv 6 of 6, crossings, lvs, gatesim, macros, parasitics,
+  slack 36 of 36, corners, rtl 7 of 7 (4 of 80,682 points on random
+  simulation), power, ir, drc, mutants 2 of 2 (the same six survivors as the
+  release, none in the mark or the revision), routing, exceptions,
+  constrained, clocks, sdc, goals 5 of 5.
+* record: the first run of this configuration, so its 25 figures were
+  written to ``runs/signoff.csv`` and not compared.
+
+The mend (commit 88625eb): the repair stage now finds every net with a pin
+of a new cell that breaks a slew or capacitance limit, and puts that net's
+new loads behind a buffer at its driver, so the start's loads keep their
+wires; any pin still over a limit stops the stage. The ECO's report now fails
+on any pin over a limit at any corner and mode, and was seen to fail on the
+first database (``slow func: Limits: 5 pins``). The second database has one
+such buffer and no pin over a limit in the own report.
+
+Partial run on the second database, ``signoff run
+signoff/urmia_cse_eco1.toml -j 4 --only electrical,slack,frozen,goals
+--record``, 15:06 to 15:25: frozen 6 of 6 (placement held, the three removed
+gates excepted), electrical 13 of 13, slack 36 of 36 (setup +40.1 ps at func
+SS, hold +8.0 ps at FF; shift setup +1,277.5 ps), and the ECO's three goals
+met (27 cells added, 3 removed, 79 nets rerouted by sign-off's count, against
+40, 5 and 80). The two goals of the specification's limits, throughput and
+die area, need a whole run, so the goals check reported them unmeasured and
+the run ended ``SIGNOFF FAIL`` on that alone. The run renewed the setup and
+hold rows of ``urmia_cse_eco1`` in ``runs/signoff.csv``; the other 23 rows
+are from the whole run on the first database.
+
+The whole sign-off of the second database has not been run.
+
+Own checks on the ECO database
+------------------------------
+
+Each ran on the second database with the targets of ``eco/eco1/eco1.mk``
+(the same ones that ``make signoff`` runs after ``make eco1``):
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+``eco1-equiv``             both steps prove equivalence (123 s and 148 s)
+``eco1-scan-flush``        16 chains, 25,099 flops, the longest 1,663, pass
+``eco1-scan-flush-timed``  pass at SS and FF with 0 timing-check rows
+``eco1-targets``           every target passes: SLVT 10.1%, latency bounds 5
+                           and 7 cycles on the patched copy, restart select
+                           one stage with +60.5 ps, every bus segment on its
+                           layers with no crossing; the utilisation and spine
+                           figures are reports without a bound
+``eco1-clock-report``      runs at three corners; ``clk`` at SS 24,920
+                           registers, skew 54.3 ps
+``eco1-power-sources``     the feed points drawn from the ECO's DEF equal the
+                           committed ones
+``eco1-views-check``       abstract 1,936 shapes of 1,855 pins; 6,820 arcs in
+                           each functional model and 6,812 in each shift
+                           model within 3.5 ps
+``eco1-mark-mutants``      fails: 3 of 4 mutants caught, see below
+=========================  ==================================================
+
+Mutants of the mark and the revision
+------------------------------------
+
+Sign-off's mutant draw on the patched copy holds no mutant of the mark or the
+revision, so ``make eco1-mark-mutants`` makes four by hand in copies of the
+patched tree and runs five bench runs (workload, faults and three random
+seeds) on each:
+
+* mark stuck at 0: caught, 4 of 5 runs fail ("reissued command with reissue
+  mark (bit 253) 0, expected 1");
+* mark stuck at 1: caught, 5 of 5 ("new command with reissue mark 1");
+* revision 0: caught, 5 of 5 ("ID reads 43530002, revision 0");
+* mark from the slot lookup alone (``reissued = alloc_reissue``): survives
+  all 12 bench runs. It differs from the design only when the slot lookup no
+  longer finds the slot while the reissue waits in decode for its saved
+  count. The dispatcher's rules allow that only through a DONE for that slot
+  which does not name the queue's oldest command (the queue then enters
+  error and the slot is freed). The bench has no such case, so this survivor
+  stays in the check's list and the check fails; a directed case is the next
+  step.
+
+The check was seen to fail on a mutant that changes a comment only.
 
 Not done
 --------
 
-* The whole sign-off of the ECO configuration, and ``make signoff`` over both
-  configurations.
-* The targets, the clock report, the power sources and the views on the ECO
-  database. The timed scan flush ran on it (``make scan-flush-timed
-  SCAN_DB=build/eco1/results/6_final.odb`` with its SPEF) and passed at SS and
-  FF with no timing-check row, 16 chains of 25,099 flops, the longest 1,663.
-* Mutants and coverage on the patched copy.
-* The integration notes and the bus plan for revision 1, and CI for the ECO.
-* The frozen table keeps only ports, pins, pin order and outline. No start
-  cell moved, so placement with the three removed cells excepted could be held
-  as well, and has not been tried.
+* The whole sign-off of the second ECO database, and ``make signoff`` over
+  both configurations from a clean checkout, so release 1.1 is not recorded.
+* A bench case that catches the lookup-only mark (above).
 * Two procedures of the ECO repeat ones of the flow's hooks: the marker
   parser of ``eco/eco1/route.tcl`` is that of ``flow/route_eco.tcl``, and the
   clock port walk of ``eco/eco1/place.tcl`` is that of

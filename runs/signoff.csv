@@ -22,3 +22,28 @@ urmia_cse,setup_slack_ns,0.040843
 urmia_cse,synth_cells,118613
 urmia_cse,timed_endpoints,108503
 urmia_cse,wire_length_um,1.66323e+06
+urmia_cse_eco1,bench_cycles,38012
+urmia_cse_eco1,bench_descriptors_per_cycle,2
+urmia_cse_eco1,bench_first_beat_latency_worst,119
+urmia_cse_eco1,bench_lockstep_8_queues_descriptors_per_cycle,1.757
+urmia_cse_eco1,bench_lockstep_8_queues_turnaround_6_descriptors_per_cycle,1.993
+urmia_cse_eco1,bench_lockstep_descriptors_per_cycle,1.99
+urmia_cse_eco1,bench_marked_commands,0
+urmia_cse_eco1,bench_marks_required,0
+urmia_cse_eco1,bench_pclk_cycles_per_doorbell,2
+urmia_cse_eco1,bench_single_queue_descriptors_per_cycle,0.193
+urmia_cse_eco1,bench_window_end_ns,30640.2
+urmia_cse_eco1,bench_window_start_ns,25240.2
+urmia_cse_eco1,cell_area_um2,21741.2
+urmia_cse_eco1,core_area_um2,75367.5
+urmia_cse_eco1,die_area_um2,77852.9
+urmia_cse_eco1,excepted_endpoints,250
+urmia_cse_eco1,exceptions,11
+urmia_cse_eco1,hold_slack_ns,0.008031
+urmia_cse_eco1,max_delays_ns,0.9
+urmia_cse_eco1,period_ns,0.9
+urmia_cse_eco1,power_mw,269.77
+urmia_cse_eco1,setup_slack_ns,0.040116
+urmia_cse_eco1,synth_cells,117179
+urmia_cse_eco1,timed_endpoints,108539
+urmia_cse_eco1,wire_length_um,1.66406e+06

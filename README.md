@@ -29,8 +29,13 @@ in the table comes from that run or from the bench and own checks of the same co
 unless the row names another run.
 
 ECO 1 (interface revision 1: the reissue mark in command bit 253 and the revision in
-`ID`) is made on the release 1.0.1 database by `make eco1` and meets its own goals, but
-its whole sign-off and release 1.1 are still open (`runs/eco1-lanes2.rst`).
+`ID`) is made on the release 1.0.1 database by `make eco1` and meets its goals. Its first
+whole sign-off ended SIGNOFF FAIL on one check, electrical (a slew of 0.339 ns against
+0.32 on the net that the new port bit's select joined); the ECO now buffers that load, and
+the own checks pass on the new database but for the mutants of the mark, where one of
+four survives. Its whole sign-off on the new database, `make signoff` over both
+configurations and release 1.1 are open (`runs/eco1-lanes2.rst`). Every figure below is
+release 1.0.1's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,20 +63,29 @@ its whole sign-off and release 1.1 are still open (`runs/eco1-lanes2.rst`).
   rail feeds the north-east corner, which the integration notes require; VDD 2.63%
   at the assumed position is over the plan's 2.5% margin.
 - Cell count 118,613 against the 80,000 estimate.
-- ECO 1: the whole sign-off of its configuration, its targets, clock and power checks,
-  views, mutants and coverage on the patched copy, the bus plan, CI and release 1.1
-  are not done. Sign-off's structure, bench, equiv and frozen checks and both scan
-  flushes pass on it.
+- ECO 1: sign-off's electrical check failed on its first database (slew 0.339 ns
+  against 0.32 on five pins of one net); the mended database passes the own checks and
+  the partial sign-off in `runs/eco1-lanes2.rst`, but has had no whole sign-off, and
+  `make signoff` over both configurations and release 1.1 have not been run.
+- ECO 1: a mark taken from the slot lookup alone survives the bench, so
+  `make eco1-mark-mutants` fails; the case that tells it apart (a DONE that frees the
+  slot while its reissue waits for the saved count) has no bench case yet.
 
 The whole list, with closed items, is `doc/status.rst`; the runs are in `runs/`.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: fourteen steps, one make call
+The test command is `make ci`, which `.ci/run` calls: seventeen steps, one make call
 each, from sign-off's lock, design, bench and mutant groups through the flow at full
-size to GDS and the own checks on the final database, ending with each own check
-failing on its bad inputs. `make signoff` rebuilds to GDS, runs every own check and
-the whole sign-off, and fails at the end with the list of what failed.
+size to GDS and the own checks on the final database, each own check failing on its
+bad inputs, then ECO 1 on that database to GDS with the lock, design, bench and mutant
+groups of its configuration and its scan flush. It took 46 minutes at four threads
+with a sign-off run beside it, over the 30-minute aim, so CI leaves to `make signoff` the ECO's own checks
+other than the scan flush, and both whole sign-offs. `make signoff` rebuilds release
+1.0.1 and ECO 1 to GDS, runs every own check on both databases and the whole sign-off
+of both configurations one after the other, and fails at the end with the list of
+what failed; by its parts' run times it takes about five hours, and it has not yet
+run whole in this form.
 
 | Target | What it does |
 |---|---|
@@ -85,6 +99,7 @@ the whole sign-off, and fails at the end with the list of what failed.
 | `make targets`, `make clock-report`, `make power-sources` | the own checks on the final database |
 | `make views` | the hand-off views into `build/views` |
 | `make eco1`, `make eco1-bench`, `make eco1-equiv` | ECO 1 on the routed database, the patched bench, the proof of the ECO netlist |
+| `make eco1-scan-flush-timed`, `eco1-targets`, `eco1-clock-report`, `eco1-power-sources`, `eco1-views-check`, `eco1-mark-mutants` | the own checks on the ECO database and the patched copy |
 | `make signoff` | everything above and the whole sign-off (outside CI) |
 
 The project needs the machine's `signoff` command, which is its sign-off, and the
