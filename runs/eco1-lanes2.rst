@@ -177,9 +177,11 @@ with the same patch applied, both with the flow's own target: the patched RTL
 against that netlist, then that netlist against the ECO netlist. Both pass on
 both databases.
 
-CI reproduced the first database exactly: a clean clone of 4824fff, with an
-empty home folder, built release 1.0.1 (DEF ``9d96a1b6``) and the ECO (DEF
-``52b59d27``) with the same checksums as the working copy.
+CI reproduced both databases exactly: a clean clone of 4824fff, with an
+empty home folder, built release 1.0.1 (DEF ``9d96a1b6``) and the first ECO
+(DEF ``52b59d27``) with the same checksums as the working copy (17 steps
+passed, 46 min at four threads), and a clean clone of 88625eb built the
+second ECO database (DEF ``5770a6dd``) and passed all 17 steps in 56 min.
 
 Sign-off
 --------
