@@ -30,10 +30,11 @@ unless the row names another run.
 
 ECO 1 (interface revision 1: the reissue mark in command bit 253 and the revision in
 `ID`) is made on the release 1.0.1 database by `make eco1` and meets its goals. Its first
-whole sign-off ended SIGNOFF FAIL on one check, electrical (a slew of 0.339 ns against
-0.32 on the net that the new port bit's select joined); the ECO now buffers that load, and
-the own checks pass on the new database but for the mutants of the mark, where one of
-four survives. Its whole sign-off on the new database, `make signoff` over both
+whole sign-off (working copy at commit 4824fff) ended SIGNOFF FAIL on one check,
+electrical (a slew of 0.339 ns against 0.32 on the net that the new port bit's select
+joined); since commit 88625eb the ECO buffers that load, a partial sign-off of the new
+database passes electrical, slack and frozen (setup +40.1 ps, hold +8.0 ps), and the own
+checks pass on it but for the mutants of the mark, where one of four survives. Its whole sign-off on the new database, `make signoff` over both
 configurations and release 1.1 are open (`runs/eco1-lanes2.rst`). Every figure below is
 release 1.0.1's.
 
