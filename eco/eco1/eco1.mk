@@ -388,7 +388,8 @@ eco1-signoff-ci: $(ECO1_BUILD)/design.json
 
 # MUTANTS OF THE MARK AND THE REVISION
 # Each mutant of eco/eco1/mark_mutants.py goes into a copy of the patched tree,
-# and the bench must fail at least one of its runs there. A mutant whose bench
+# which keeps the patched tree's files, and the bench must fail at least one of
+# its runs there. A mutant whose bench
 # does not build counts as a failure of this check, not as caught. The
 # mutant comment_only changes a comment, so the check must fail on it:
 # make eco1-mark-mutants ECO1_MARK_MUTANTS=comment_only.
@@ -402,9 +403,9 @@ eco1-mark-mutants:
 	for mutant in $(ECO1_MARK_MUTANTS); do \
 	  folder=$(ECO1_BUILD)/mutants/$$mutant; copy=$$folder/src; log=$$folder/bench.log; \
 	  python3 $(ECO1_SCRIPTS)/mark_mutants.py $(ECO1_SRC) $$copy $$mutant || exit 1; \
-	  design="$$(jq -r '.files[]' $$copy/design.json | sed "s|^|$$copy/|" | tr '\n' ' ')$$(ls $$copy/rtl/macros/*.sv $$copy/tb/cells/*.sv | tr '\n' ' ')"; \
 	  $(MAKE) --no-print-directory tb-run TB_BUILD=$$folder/tb TB_FILES="$(foreach file,$(TB_FILES),$$copy/$(file))" \
-	    TB_INCLUDE=$$copy/$(TB_INCLUDE) TB_DESIGN_FILES="$$design" TB_RUNS="$(ECO1_MUTANT_RUNS)" > $$log 2>&1; \
+	    TB_INCLUDE=$$copy/$(TB_INCLUDE) TB_DESIGN_FILES="$(subst $(ECO1_SRC)/,$$copy/,$(ECO1_DESIGN_FILES))" \
+	    TB_RUNS="$(ECO1_MUTANT_RUNS)" > $$log 2>&1; \
 	  status=$$?; \
 	  if [ ! -x $$folder/tb/obj/$(TB_TOP) ]; then tail -5 $$log; echo "eco1-mark-mutants: the bench of $$mutant did not build"; exit 1; fi; \
 	  failed=$$(grep -c '^FAIL test=' $$log); \

@@ -97,19 +97,6 @@ if {[dict size $added] > 0} {
 # keep their wire and the buffer drives the new stretch. Nets of the start
 # alone are not touched here; any limit still broken afterwards stops the
 # stage.
-proc limit_violators {} {
-    with_output_to_variable text {
-        report_check_types -max_slew -max_capacitance -violators
-    }
-    set found {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-            lappend found $name
-        }
-    }
-    return [lsort -unique $found]
-}
-
 set new_cells [dict merge [patch_cells $::env(ECO_PATCH)] $added]
 # The nets are all found before the first buffer goes in, so a net that a
 # buffer has just made is not taken for one that breaks a limit.
@@ -136,24 +123,20 @@ foreach name [limit_violators] {
         dict set broken [$net getName] [list $driver $loads]
     }
 }
-set split {}
+set buffers {}
 dict for {net_name found} $broken {
     lassign $found driver loads
     lassign [$driver getAvgXY] found x y
-    set name eco1_${mode}_split[expr {[dict size $split] + 1}]
+    set name eco1_${mode}_split[expr {[dict size $buffers] + 1}]
     set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $loads \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
     set inst [$block findInst [get_full_name $buffer]]
-    dict set split $net_name $inst
+    dict set buffers [$inst getName] $inst
     dict set added [$inst getName] $inst
     puts [format "Slew: net %s of %s, %d new loads behind buffer %s" $net_name \
         [plain_name [[$driver getInst] getName]] [llength $loads] [plain_name [$inst getName]]]
 }
-if {[dict size $split] > 0} {
-    set buffers {}
-    dict for {net inst} $split {
-        dict set buffers [$inst getName] $inst
-    }
+if {[dict size $buffers] > 0} {
     legalise $buffers
     puts "Slew: [dict size $buffers] buffers, [unroute_cells $buffers] nets ripped up"
     read_parasitics

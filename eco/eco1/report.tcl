@@ -27,9 +27,5 @@ if {$::env(REPORT_PATCH) ne ""} {
 }
 
 # SLEW AND LOAD LIMITS
-with_output_to_variable limits {
-    report_check_types -max_slew -max_capacitance -violators
-}
-set over [regexp -all -line {\(VIOLATED\)$} $limits]
-puts $limits
-puts "Limits: $over pins over a slew or capacitance limit"
+report_check_types -max_slew -max_capacitance -violators
+puts "Limits: [llength [limit_violators]] pins over a slew or capacitance limit"

@@ -107,3 +107,18 @@ proc report_change_pins {pins label} {
             [expr {$hold eq "" || abs($hold) > 1e20 ? "-" : [format %.1f $hold]}]]
     }
 }
+
+# PINS OVER A SLEW OR CAPACITANCE LIMIT
+# The names of the pins that the timer reports over either limit, each once.
+proc limit_violators {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend found $name
+        }
+    }
+    return [lsort -unique $found]
+}
