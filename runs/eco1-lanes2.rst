@@ -182,6 +182,8 @@ empty home folder, built release 1.0.1 (DEF ``9d96a1b6``) and the first ECO
 (DEF ``52b59d27``) with the same checksums as the working copy (17 steps
 passed, 46 min at four threads), and a clean clone of 88625eb built the
 second ECO database (DEF ``5770a6dd``) and passed all 17 steps in 56 min.
+A clean clone of 5972652, which only tidies the ECO's scripts, passed all 17
+steps in 34 min at eight threads with the same ECO checksum.
 
 Sign-off
 --------

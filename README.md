@@ -80,8 +80,9 @@ The test command is `make ci`, which `.ci/run` calls: seventeen steps, one make 
 each, from sign-off's lock, design, bench and mutant groups through the flow at full
 size to GDS and the own checks on the final database, each own check failing on its
 bad inputs, then ECO 1 on that database to GDS with the lock, design, bench and mutant
-groups of its configuration and its scan flush. It took 46 minutes at four threads
-with a sign-off run beside it, over the 30-minute aim, so CI leaves to `make signoff` the ECO's own checks
+groups of its configuration and its scan flush. From a clean clone of commit 5972652
+with an empty home folder it passed in 34 minutes at eight threads, over the 30-minute
+aim, so CI leaves to `make signoff` the ECO's own checks
 other than the scan flush, and both whole sign-offs. `make signoff` rebuilds release
 1.0.1 and ECO 1 to GDS, runs every own check on both databases and the whole sign-off
 of both configurations one after the other, and fails at the end with the list of
