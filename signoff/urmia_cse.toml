@@ -10,5 +10,5 @@ gds = "build/flow/results/asap7/urmia_cse/lanes2/6_final.gds"
 # FIXED PORT BITS
 [[allow]]
 what = "constant_output"
-names = ["cmd_data[253]", "cmd_data[254]", "cmd_data[255]", "cmd_data[509]", "cmd_data[510]", "cmd_data[511]"]
-reason = "the top three bits of each 256-bit command are 0 by the command layout"
+names = ["cmd_data[254]", "cmd_data[255]", "cmd_data[510]", "cmd_data[511]"]
+reason = "bits 255 and 254 of each 256-bit command are 0 by the command layout"
