@@ -221,8 +221,9 @@ Reset                     Domain          In reset from                         
                                           low                                           high, or one edge later
 ========================  ==============  ============================================  ==============================================
 
-The APB release can come one ``pclk`` edge later because it also waits for the
-core clock's view of ``presetn``. The quadrant must keep these rules:
+The edge that first samples the new level counts as the first. The APB release
+can come one ``pclk`` edge later because it also waits for the core clock's view
+of ``presetn``. The quadrant must keep these rules:
 
 * Both resets are asynchronous and may be asserted and released at any time,
   together or alone. Both edges of each are synchronised in two stages inside
@@ -250,8 +251,8 @@ Case                              Outcome
 Core reset alone                  Every queue returns to its reset state (disabled, no error,
                                   indices 0, ring size 8, epoch 0). Every in-flight slot is
                                   freed, and outstanding reads and page requests are forgotten.
-                                  Ring base and PASID are held in SRAM and are undefined until
-                                  software writes them.
+                                  ``PROTOCOL_ERROR`` is cleared. Ring base and PASID are held in
+                                  SRAM and are undefined until software writes them.
 APB access during a core reset    An access that starts while the APB side sees the core in
                                   reset completes in its first access cycle with
                                   ``apb_pslverr`` = 1. A write has no effect and a read
@@ -363,8 +364,8 @@ Throughput conditions
 The block issues two descriptors per cycle at two lanes when the link partners keep
 the conditions of the interface note, section Performance:
 
-* the memory system returns one beat per cycle, with the first beat of a read at most
-  120 cycles after the request;
+* the memory system returns one beat per cycle, with the first beat of each read at
+  most 120 cycles after its AR is taken, as seen at the port;
 * the dispatcher accepts a command on each port in every cycle and reports its DONE
   at most 18 cycles later;
 * software keeps at least six queues of each lane busy, with doorbells of at least 45

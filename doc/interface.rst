@@ -38,9 +38,10 @@ Clocks and resets
 The core domain is in reset from the second ``clk`` edge after ``rst_n`` is seen low
 until the second ``clk`` edge after it is seen high, and the APB domain likewise on
 ``pclk``, where the release can come one ``pclk`` edge later because it also waits for
-the core clock's view of ``presetn``. At power-up both resets must be asserted
-together at least once, for at least four ``pclk`` cycles, so that the crossings
-start from a known state. While a domain is in reset, none of its ports accepts or offers a transfer:
+the core clock's view of ``presetn``. The edge that first samples the new level
+counts as the first. At power-up both resets must be asserted together at least once,
+for at least four ``pclk`` cycles, so that the crossings start from a known state.
+While a domain is in reset, none of its ports accepts or offers a transfer:
 ``axi_arvalid``, ``axi_rready``, ``page_req_valid``, ``page_rsp_ready``, ``cmd_valid``
 and ``prog_ready`` are 0 during a core reset, and ``apb_pready`` is 0 during an APB
 reset. The link partners on the AXI, page and command ports share ``rst_n``, so no
@@ -48,8 +49,9 @@ response to a request made before a core reset arrives after it.
 
 A core reset returns every queue to its reset state (disabled, no error, indices 0,
 ring size 8, epoch 0), frees every in-flight slot, and forgets outstanding reads and
-page requests. Ring base and PASID are held in SRAM and are undefined until software
-writes them. An APB reset clears only the APB port's own state.
+page requests. A core reset also clears ``PROTOCOL_ERROR``. Ring base and PASID are
+held in SRAM and are undefined until software writes them. An APB reset clears only
+the APB port's own state.
 
 The APB side reaches the core through a register handshake and a doorbell FIFO. The
 state of these crossings is cleared only while both domains are in reset together.
@@ -60,10 +62,11 @@ sides, and neither domain leaves reset until both sides have cleared it. Both do
 leave reset at most 8 ``pclk`` cycles after the later of ``rst_n`` and ``presetn`` is
 released.
 
-In operation the crossings make no assumption on the ratio of the two clocks. With
-``clk`` slower than ``pclk`` doorbells can reach the FIFO faster than the core takes
-them, and each is still carried out exactly once. The reset timings above in ``pclk``
-cycles hold for the ``clk`` period given in the table.
+In operation the crossings make no assumption on the ratio of the two clocks, and
+either clock may stop. Accesses that need the core wait for ``clk``, and the core goes
+on without ``pclk``. With ``clk`` slower than ``pclk`` doorbells can reach the FIFO
+faster than the core takes them, and each is still carried out exactly once. The
+reset timings above in ``pclk`` cycles hold for the ``clk`` period given in the table.
 
 APB port
 --------
@@ -78,13 +81,18 @@ Accesses must be word aligned. ``apb_pslverr`` is valid in the cycle in which
   cycles after the core domain does.
 * A doorbell write is posted into the doorbell FIFO and completes in its first access
   cycle (two ``pclk`` cycles in all) unless the FIFO is full, in which case
-  ``apb_pready`` stays 0 until there is room.
+  ``apb_pready`` stays 0 until there is room. The core takes a doorbell when fetch
+  has room for it, so while the AR channel or a full reorder buffer holds fetch,
+  doorbells and every access after them wait.
 * Every other access is carried to the core through the register handshake and holds
   ``apb_pready`` at 0 until the core has performed it. It starts only after every
   earlier doorbell has been taken by the core, so APB order is kept.
 * An access to an address not listed below completes with ``apb_pslverr`` = 1 and
   has no effect. A read returns 0. Address bits 1:0 are ignored.
 * A write to a read-only register completes without error and has no effect.
+* Bits not listed in the register tables read 0 and ignore writes.
+* An access under way when the APB domain leaves reset is taken as starting in the
+  first cycle after it.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -117,7 +125,8 @@ Global registers
      - ``PROTOCOL_ERROR``
      - RW1C
      - [0] a report named a free slot or came on the wrong port, [1] a page response
-       named a queue with no request outstanding, [2] a report of kind 0
+       named a queue with no request outstanding, [2] a report of kind 0. An event
+       in the cycle of a clear sets the bit.
 
 Queue registers
 ~~~~~~~~~~~~~~~
@@ -154,7 +163,8 @@ Queue ``q`` has eight registers at 0x800 + 32 ``q``.
    * - 0x14
      - ``QUEUE_STATUS``
      - RO
-     - [0] enabled, [1] idle, [2] error, [3] fault pending, [7:4] error code
+     - [0] enabled, [1] idle, [2] error, [3] fault pending, from the FAULT until its
+       page response, [7:4] error code
    * - 0x18
      - ``QUEUE_INDEX``
      - RO
@@ -191,15 +201,18 @@ A doorbell write of ``n`` raises ``P`` by ``n``.
 * ``n`` = 0 has no effect.
 * A doorbell that would make ``P - C`` larger than the ring size is dropped and puts
   the queue in error with code 4 (overflow).
-* A doorbell to a disabled queue, or to a queue in error, is dropped.
+* A doorbell to a disabled queue, or to a queue in error, is dropped without an
+  overflow check.
 * A doorbell and a fetch decision of the same queue in one cycle: the fetch sees the
   old ``P``. The new descriptors are fetched later.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
 
-A queue is idle when it has no read outstanding and no in-flight slot. ``QUEUE_CTRL``
-behaves as follows.
+A queue is idle when it has no read outstanding and no in-flight slot. A read counts
+as outstanding until its beats leave the reorder buffer, which drains in request
+order, and an R error takes effect when its beat leaves. ``QUEUE_CTRL`` behaves as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -223,9 +236,10 @@ behaves as follows.
 Disable and error stop only fetch and the allocation of new slots. Commands that
 already hold a slot run to completion: they are still issued, or reissued after a
 fault, and their reports are handled as usual. Descriptors fetched but not issued
-stay unused. Beats that arrive for a disabled queue, or a queue in error, are dropped.
-The queue becomes idle once its reads have returned and its slots are free, and only
-then can it be enabled again, with a new ring if software has changed it.
+stay unused. Beats of a disabled queue, or a queue in error, are dropped as they leave
+the reorder buffer. The queue becomes idle once its reads have left the reorder buffer
+and its slots are free, and only then can it be enabled again, with a new ring if
+software has changed it.
 
 Errors
 ~~~~~~
@@ -239,8 +253,8 @@ Errors
      - an R beat for the queue with ``RRESP`` other than OKAY; the beat's descriptors
        are dropped
    * - 2
-     - a DONE that does not name the queue's oldest in-flight command; the slot is
-       freed all the same and ``C`` is not raised
+     - a DONE that does not name the queue's oldest in-flight command (ring index
+       ``C``); the slot is freed all the same and ``C`` is not raised
    * - 3
      - a failed page response
    * - 4
@@ -250,7 +264,7 @@ A queue in error behaves as a disabled queue for fetch and allocation. Its enabl
 stays as software wrote it, so the ring registers stay locked and software recovers
 the queue by writing 0 and then 1 to ``QUEUE_CTRL`` once it is idle. The first error's
 code is kept until the queue is enabled again, and of two errors in the same cycle the
-lower code is kept. Errors are recorded for a disabled queue too.
+lower code is kept. Errors of codes 1 to 3 are recorded for a disabled queue too.
 
 Descriptors
 -----------
@@ -332,7 +346,7 @@ commands on ``cmd_data[256 j + 255 : 256 j]``. ``cmd_valid[j]`` stays 1 and
    * - 252:221
      - destination stride
    * - 255:253
-     - 0. Interface revision 1 uses bit 253 (section Interface revision 1).
+     - zero, but for bit 253 in interface revision 1 (section Interface revision 1)
 
 A new command has progress 0. A reissued command has progress ``count - saved`` when
 its slot's saved flag is set and 0 when it is clear, where ``saved`` is the last
@@ -370,9 +384,9 @@ must then hold the report.
 
 * PROGRESS saves the remaining count for the tag's command and sets the slot's saved
   flag.
-* DONE frees the slot and raises ``C``. A DONE that does not name the queue's oldest
-  in-flight command puts the queue in error (code 2) and frees the slot without
-  raising ``C``.
+* DONE frees the slot and raises ``C``. The oldest in-flight command is the one at
+  ring index ``C``. A DONE that does not name it puts the queue in error (code 2) and
+  frees the slot without raising ``C``.
 * FAULT means that the dispatcher has stopped every command of the queue at its last
   reported boundary and will drop every later command of the queue that carries the
   old epoch. The engine saves the count as PROGRESS does and freezes the queue.
@@ -386,15 +400,15 @@ a command with the new epoch is accepted.
 Faults and restart
 ------------------
 
-On a FAULT for queue ``q``:
+On a FAULT for queue ``q`` that acts in cycle ``t``:
 
-1. The queue is frozen: no new command of ``q`` is offered from the next cycle on.
+1. The queue is frozen. From cycle ``t + 2`` no new command of ``q`` is offered, and
+   one offered by then stays until it is accepted.
 2. The restart select finds the oldest in-flight ring index of ``q`` and the set of
    ``q``'s slots in one cycle, at most one fault at a time. Faults of several queues
    wait, one per queue, and are taken in any order.
-3. Every command of ``q`` inside the lane is dropped. A command that a port register
-   already offers (``cmd_valid`` = 1) stays until it is accepted, and the dispatcher
-   drops it by its old epoch.
+3. Every command of ``q`` inside the lane is dropped. The dispatcher drops a command
+   that a port register already offers (``cmd_valid`` = 1) by its old epoch.
 4. A page request goes out on the east port.
 
 On a successful page response the queue's epoch is toggled, and every command of the
@@ -405,8 +419,9 @@ raised for the freed commands, and no DONE for them is expected.
 
 A FAULT acts three cycles after it is taken at the pin (port register, station,
 event), or later while another port's FAULT acts, since one FAULT acts per cycle.
-``prog_ready`` of the port is 0 for the two cycles after it takes a FAULT. The timing
-of a fault, counted from the cycle ``t`` in which it acts:
+``prog_ready`` of the port is 1 in the cycle after it takes a FAULT and 0 in the three
+cycles after that, or longer while another port's FAULT acts. The timing of a fault
+from cycle ``t`` on:
 
 * a slot may still be allocated to the queue in cycle ``t``;
 * from ``t + 1`` no slot is allocated to it, and the restart select may read the slot
@@ -463,20 +478,21 @@ Performance
 
 Without contention, an R beat is written into the prefetch buffer at most 6 cycles
 after it is taken, and a command is offered at most 9 cycles after its descriptor is
-read from the prefetch buffer (5 and 7 as built).
+read from the prefetch buffer (5 and 7 as built). As built, an R beat reaches
+``cmd_valid`` 15 cycles after it is taken, measured at the ports.
 
 At L = 2 the engine issues two commands per cycle, one on each port, under these
 conditions:
 
-* memory returns one beat per cycle, each the first beat at most 120 cycles after its
-  request;
+* memory returns one beat per cycle, and the first beat of each read at most 120
+  cycles after its AR is taken, as seen at the port;
 * the dispatcher accepts a command in every cycle and reports its DONE at most 18
   cycles after accepting it;
 * at least six queues of each lane are busy, and doorbells post at least 45
   descriptors on average, an even number each.
 
-A prefetch slot is held from the read request to DONE, about 120 + 5 + 9 + 18 = 152
-cycles at these limits, so one queue alone reaches about 32 / 152 = 0.21 descriptors
+A prefetch slot is held from the read request to DONE, about 120 + 15 + 18 = 153
+cycles at these limits, so one queue alone reaches about 32 / 153 = 0.21 descriptors
 per cycle, and ten busy queues are needed for two per cycle. An in-flight slot is held
 from the lane's pick stage to DONE, about 30 cycles, so 64 slots carry two per cycle.
 
@@ -597,7 +613,7 @@ current epoch, the mark alone tells a reissued command from a new one.
      - Not in the restart set. It can be issued only after the reissue, as a new
        command with a free slot and mark 0.
    * - Commands issued after the reissue ends (ring indices beyond the set)
-     - 0.
+     - 0
    * - A failed page response
      - The response marks no command. A command that a port still offers keeps its
        mark (first row). The set's slots are freed, and once the queue is enabled

@@ -168,8 +168,8 @@ which it holds are given in the interface note (section Performance). They follo
 from these holding times:
 
 * A prefetch slot is held from the read request to DONE: 120 cycles of memory
-  latency, 5 to the bank write, about 9 to the command port and up to 18 for the
-  dispatcher, about 152 cycles. A queue's 32 slots then carry 0.21 descriptors per
+  latency, 15 from the R beat to the command port and up to 18 for the dispatcher,
+  about 153 cycles. A queue's 32 slots then carry 0.21 descriptors per
   cycle, so two per cycle needs ten busy queues. We state six per lane, which leaves
   20% of margin.
 * An in-flight slot is held from the lane's pick stage to DONE, about 30 cycles, so
