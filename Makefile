@@ -14,7 +14,6 @@ include tests/scan/scan.mk
 include scripts/targets/targets.mk
 include scripts/power/power.mk
 include scripts/views/views.mk
-include eco/eco1/eco1.mk
 
 .PHONY: all model lint bench four-state latency signoff-ci early check-floorplan ci signoff self-test equiv-final
 
@@ -86,12 +85,11 @@ equiv-final: final
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_final
 
 # CONTINUOUS INTEGRATION
-# Seventeen steps, one make call each, so that the checks after the flow find
+# Fourteen steps, one make call each, so that the checks after the flow find
 # the final database. The flow runs at full size through detailed routing to
-# GDS, then ECO 1 on its database to GDS, with the sign-off groups of the
-# patched copy and the scan flush of the ECO database.
+# GDS.
 CI_STEPS = signoff-ci latency coverage four-state-reset restart-select-proof window-check final equiv-final early \
-	check-floorplan scan-flush targets clock-report self-test eco1 eco1-signoff-ci eco1-scan-flush
+	check-floorplan scan-flush targets clock-report self-test
 
 ci:
 	for step in $(CI_STEPS); do \
@@ -99,34 +97,23 @@ ci:
 	done
 
 # FULL SIGN-OFF (outside CI)
-# Every result is rebuilt to GDS: the release's layout, then ECO 1 on it. Each
-# own check runs on the release's database, then on the ECO's, and last the
-# whole sign-off of each configuration, one after the other, since one run
-# takes most of the machine's memory. A miss is only noted on the way, so one
-# miss hides no other, and the recipe fails at the end with the list. A
-# configuration counts only when its last line is SIGNOFF PASS.
-# SIGNOFF_ARGS=--release holds both sign-off runs to the release bars.
+# Every result is rebuilt to GDS, then each own check and the whole sign-off run
+# in turn. A miss is only noted on the way, so one miss hides no other, and the
+# recipe fails at the end with the list. The sign-off counts only when its last
+# line is SIGNOFF PASS. SIGNOFF_ARGS=--release holds it to the release bars.
 SIGNOFF_OWN_CHECKS = equiv-final latency four-state-reset restart-select-proof window-check coverage scan-flush \
 	scan-flush-timed targets clock-report power-sources views-check
-SIGNOFF_CONFIGS = signoff/urmia_cse.toml signoff/urmia_cse_eco1.toml
+SIGNOFF_LOG = build/signoff/urmia_cse.log
 
 signoff: final
 	@failed=""; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if $(MAKE) --no-print-directory eco1; then \
-	  for check in $(ECO1_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	  done; \
-	else failed="$$failed eco1"; fi; \
 	mkdir -p build/signoff; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  name=$$(basename $$config .toml); log=build/signoff/$$name.log; \
-	  echo "signoff: $$config, log $$log"; \
-	  signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$$name > $$log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|ERROR|OPEN) |^SIGNOFF ' $$log; \
-	  [ $$status -eq 0 ] && tail -1 $$log | grep -q '^SIGNOFF PASS ' || failed="$$failed sign-off:$$name"; \
-	done; \
+	echo "signoff: $(SIGNOFF_CONFIG), log $(SIGNOFF_LOG)"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/urmia_cse > $(SIGNOFF_LOG) 2>&1; \
+	status=$$?; grep -E '^(FAIL|ERROR|OPEN) |^SIGNOFF ' $(SIGNOFF_LOG); \
+	[ $$status -eq 0 ] && tail -1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS ' || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every own check passed on both databases, and both configurations signed off"
+	echo "signoff: every own check passed, and the configuration signed off"
