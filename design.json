@@ -73,7 +73,10 @@
       "+test=errors",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=doorbell_order",
+      "+test=freed_reissue",
+      "+test=sustained"
     ]
   },
   "spec": "doc/interface.rst",

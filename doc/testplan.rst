@@ -115,8 +115,16 @@ state. It fails the run on any of the following.
   PASID.
 * A new command of a queue that was disabled before its page response. After
   such a response only the commands of the restart set may follow.
+* A reissued command for a member of the restart set whose slot a DONE out of
+  order has freed. Such a member is skipped, and the next member must follow
+  with its own tag.
+* A new slot for a queue that a DONE out of order put in error while eight
+  commands of the queue were in flight, since no slot can have been allocated
+  to it before the error.
 * A register read that differs from the prediction, a refusal that the
-  specification does not allow, or an access taken that it refuses.
+  specification does not allow, or an access taken that it refuses. A
+  ``QUEUE_STATUS`` read that starts after an overflowing doorbell of the queue
+  has completed must show the error, because APB order is kept.
 * A queue reported idle while the bench still sees a command or a beat of it
   outstanding, and any read or command of such a queue afterwards.
 * An APB access without ``apb_pready`` for 500 ``pclk`` cycles, and a run
@@ -268,6 +276,52 @@ two clocks never share an edge.
        recovered and given a new ring when it stops
      - The common checks, then idle status of every queue and 64 free slots
      - All of the above under stress
+   * - ``+test=doorbell_order``
+     - Rings of 64. A queue with two slow commands in flight is rung for 100
+       descriptors, which overflows its ring, while ``axi_arready`` is held low
+       for 500 cycles behind a doorbell of 32 to another queue and 0 to 3
+       doorbells of 2 to others. The next access is a ``QUEUE_STATUS`` read or
+       a disable. In four rounds a queue is rung for 2 to 16 behind three
+       other queues' doorbells (32, 2 and 2) with ``axi_arready`` held low for
+       800 cycles, and is then disabled, given a new ring in every other
+       round, and enabled again. Last, the overflow with a read or a disable
+       right after it runs 12 times at each ``clk`` period of 6, 10 and 14 ns
+       without back-pressure, the queue rung for 2 just before it and one
+       ``clk`` cycle before each trial stretched by a step of 0.1 ns.
+     - The read right after the overflow returns 0x45, and once idle the queue
+       reads 0x47 after a read and 0x46 after a disable. The restarted queue
+       makes no read and no command until it is rung for 4 more, which
+       complete, and ``QUEUE_INDEX`` then reads 4. An enable refused because
+       the queue read before its disable is tried again once it is idle
+     - APB port (APB order), Doorbells, Enable and disable, Requests that meet
+       (disable and a doorbell in flight), Clocks and resets (clock ratio)
+   * - ``+test=freed_reissue``
+     - Queues 1, 2, 3 and 5 keep taking slots throughout. Queue 9 holds
+       indices 0 to 7 in flight, all slow but index 0, with four more
+       descriptors behind them. A DONE frees one of indices 2 to 5 out of
+       order, and index 0 then faults and gets a successful page response.
+       Queue 0 runs 21 trials in which the FAULT comes from each of its eight
+       commands in turn. Port 0 stalls for 200 cycles once the first reissued
+       command is taken, and 0 to 40 cycles later a DONE frees the set member
+       1, 3 or 5 places after the one that the port offers.
+     - The freed index is not offered again, the other seven members are
+       reissued in ring order with their own tags and the reissue mark, no
+       new slot is allocated to the queue, and the queue ends idle with error
+       2 and ``QUEUE_INDEX`` 7. 64 free slots at the end
+     - Progress ports (DONE out of order), Errors, Enable and disable, Faults
+       and restart, Interface revision 1
+   * - ``+test=sustained``
+     - 64 queues with rings of 512. Even doorbells of 46 to 64 descriptors go
+       to the queue with the most room as fast as the APB takes them. Memory
+       returns one beat per cycle with a first-beat latency of 100 cycles, and
+       the dispatcher takes a command every cycle and reports DONE 16 cycles
+       later, without PROGRESS.
+     - Prints ``sustained_descriptors_per_cycle`` over 30,000 cycles after
+       40,000 cycles of warm-up and fails unless each lane issues a command in
+       every cycle of the window. At least 32 queues of each lane must have
+       descriptors not yet done at the end of every 1,000 cycles of the
+       window. Then drains and checks free slots and idle queues
+     - Performance
 
 Protocol-model counterexamples
 ------------------------------
@@ -359,19 +413,28 @@ Figures
    * - ``single_queue_descriptors_per_cycle``
      - single_queue
      - As ``descriptors_per_cycle``, for one queue
+   * - ``sustained_descriptors_per_cycle``
+     - sustained
+     - As ``descriptors_per_cycle``, over 30,000 cycles after 40,000 cycles of
+       warm-up
+   * - ``sustained_first_beat_latency_worst``
+     - sustained
+     - As ``first_beat_latency_worst``, for the sustained window
    * - ``cycles``
      - every run
      - ``clk`` cycles simulated
 
-The bench does not fail a run on a figure. The throughput goal is judged by
-sign-off, and the other figures are compared with the specification in the
-run records, so that a throughput shortfall never hides a functional result.
+The bench fails a run on a figure only in ``sustained``, where a lane that
+misses a cycle of the window fails it, and it prints the figure before that
+check. The throughput goal is judged by sign-off, and the other figures are
+compared with the specification in the run records, so that a throughput
+shortfall never hides a functional result.
 
 Coverage
 --------
 
 ``make coverage`` measures line and branch coverage of the RTL in ``rtl/``
-over the twelve runs of the run list. The macro models and the bench are not
+over every run of the run list. The macro models and the bench are not
 counted. The bench is built a second time with the two-state simulator's line
 and branch points (``tools/verify.mk``), every run must pass, and the points
 of all runs are merged and annotated under ``build/verify/coverage``.
@@ -399,7 +462,8 @@ matches nothing fails the target.
        bank. At two lanes lane 0 reads even queues and lane 1 odd ones, and
        the bank is the low two bits of the queue.
 
-Figures with the current bench:
+Figures with the twelve runs from ``workload`` to ``random``, which were the
+whole run list when they were taken:
 
 .. list-table::
    :header-rows: 1
@@ -571,8 +635,9 @@ runs.
 
 ``make window-check`` builds the bench with the checker and runs the whole
 run list. Until the bench instantiates it, the target adds the instance to a
-copy of the bench in its build folder. All twelve runs passed on the current
-RTL, and the target took 92 s, 13 s of it in the runs.
+copy of the bench in its build folder. The twelve runs from ``workload`` to
+``random`` passed on the RTL of commit f3d0161, and the target took 92 s, 13 s
+of it in the runs.
 
 ``make window-check-self-test`` runs ``single_queue`` on a copy of
 ``cse_fault`` in which every odd ring index is stored with bit 4 inverted.
@@ -765,11 +830,38 @@ mutants one by one.
 Status on the current RTL
 -------------------------
 
-On the frozen RTL of commit f3d0161 all twelve runs pass in the two-state
-simulator that sign-off uses and in the four-state one. Sign-off's bench check
-passes, with the bench simulating for 19.0 s of the 40 s that it allows
-(``--only bench``, with the runs of the Mutants section). The
-coverage, reset check and mutant figures are in the sections above.
+On the frozen RTL of commit f3d0161 the twelve runs from ``workload`` to
+``random`` pass in the two-state simulator that sign-off uses and in the
+four-state one. Sign-off's bench check passes, with the bench simulating for
+19.0 s of the 40 s that it allows (``--only bench``, with the runs of the
+Mutants section). The coverage, reset check and mutant figures are in the
+sections above.
+
+On the RTL of commit 39b0699 those twelve runs still pass in both simulators,
+and the three runs after them fail in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failures
+     - Wall time of the whole run
+   * - ``doorbell_order``
+     - The status read right after the overflow returns 0x01 with 0, 1 or 2
+       doorbells between, and after a disable the queue ends at 0x02. In
+       every round the restarted queue reads and issues from index 0 for the
+       doorbell written before its disable. At ``clk`` periods of 10 and 14 ns
+       the read shows no error, and at 14 ns a disable loses it in 5 of 6
+       trials
+     - 1.5 s
+   * - ``freed_reissue``
+     - The freed index is offered in the reissue with a new tag and mark 0,
+       or with the tag that the DONE freed while another queue takes that tag
+     - 1.5 s
+   * - ``sustained``
+     - 1.996 commands per cycle, with lane 0 idle in 96 and lane 1 in 20 of
+       the 30,000 cycles
+     - 5.5 s
 
 Readings and limits
 -------------------
@@ -794,8 +886,22 @@ below.
 * The freeze after a FAULT is judged at the page request: no new command of
   the queue may be offered once it has gone out. Commands offered between the
   FAULT and the page request are accepted and dropped by the dispatcher model.
+* An R error is recorded by the bench as its beat reaches the port, and by the
+  engine only as the beat leaves the reorder buffer behind every beat
+  requested before it. A doorbell in between still raises ``P``, so the bench
+  counts a doorbell of such a queue as posted until a ``QUEUE_STATUS`` read
+  shows the error or the queue is seen idle.
 * The enabled bit of QUEUE_STATUS is not judged while a queue is in error,
-  and QUEUE_INDEX is not judged after a DONE out of order.
+  and QUEUE_INDEX is not judged after a DONE out of order, except in
+  ``freed_reissue``, where it must count the seven DONEs in order that follow.
+* A DONE that frees a member of a restart set during its reissue removes the
+  member from the reissue, even if its command is already inside the lane.
+  Only the command that a port register offers stays, so ``freed_reissue``
+  frees members behind it.
+* In ``sustained`` memory queues bursts that arrive together behind its one
+  beat per cycle, so a first beat can come later than the 100 cycles set. The
+  run prints the worst first-beat latency of its window, and we take the
+  Performance condition of 120 cycles as met by the 100 cycles set.
 * Writes to read-only registers are not driven.
 * PASID and ring base read back as unknown until written, so reads of them
   are judged only once written.
