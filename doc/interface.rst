@@ -86,7 +86,8 @@ Accesses must be word aligned. ``apb_pslverr`` is valid in the cycle in which
   doorbells and every access after them wait.
 * Every other access is carried to the core through the register handshake and holds
   ``apb_pready`` at 0 until the core has performed it. It starts only after every
-  earlier doorbell has been taken by the core, so APB order is kept.
+  earlier doorbell has been taken by the core and has raised ``P`` or been dropped,
+  so APB order is kept.
 * An access to an address not listed below completes with ``apb_pslverr`` = 1 and
   has no effect. A read returns 0. Address bits 1:0 are ignored.
 * A write to a read-only register completes without error and has no effect.
@@ -413,7 +414,9 @@ On a FAULT for queue ``q`` that acts in cycle ``t``:
 
 On a successful page response the queue's epoch is toggled, and every command of the
 set is reissued in ring order from the restart point, with its old tag and the
-progress given above. Issue then goes on as usual. On a failed response the epoch is
+progress given above. A member whose slot a DONE frees before its reissue reaches
+the port is skipped, and no slot is allocated in its place. Issue then goes on as
+usual. On a failed response the epoch is
 toggled, the set's slots are freed and the queue enters error (code 3). ``C`` is not
 raised for the freed commands, and no DONE for them is expected.
 

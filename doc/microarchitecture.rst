@@ -50,6 +50,10 @@ Queue control
   error event makes it 0 from the cycle after the event.
 * ``order_error_valid``, ``page_error_valid`` and ``protocol_error_set`` are events
   into the register block.
+* ``doorbell_busy`` is 1 from the cycle in which fetch takes a doorbell from the
+  register block until the cycle after its burst stage has raised ``P`` or recorded
+  an overflow. The register block starts no other access while it, or its own
+  doorbell register, holds a doorbell.
 
 Drain
 ~~~~~
@@ -86,26 +90,31 @@ first descriptor in bits 255:0.
 Slot allocation
 ~~~~~~~~~~~~~~~
 
-A lane asks for the slot of (``alloc_queue``, ``alloc_index``) from a register. The
+A lane looks up the slot of (``alloc_queue``, ``alloc_index``) from a register. The
 fault unit answers in the same cycle.
 
-* If a valid slot holds that queue and index, ``alloc_ready`` is 1 with that tag,
-  ``alloc_reissue`` = 1 and ``alloc_saved`` = the slot's saved flag.
-* Otherwise, if the lane's entry of the free pool holds a slot, ``alloc_ready`` is 1
-  with that tag, which becomes valid for that queue and index with its saved flag
+* If a valid slot holds that queue and index and is not being freed in that cycle,
+  ``alloc_ready`` is 1 with that tag, ``alloc_reissue`` = 1 and ``alloc_saved`` = the
+  slot's saved flag. The lane takes this answer whether or not ``alloc_valid`` is 1.
+* Otherwise, if ``alloc_valid`` is 1 and the lane's entry of the free pool holds a
+  slot, ``alloc_ready`` is 1 with that tag, which becomes valid for that queue and index with its saved flag
   clear. The pool holds ``NUM_LANES`` registered free slots, each offered to one lane
   in turn, so the answer rests on registers and the lookup alone.
 * Otherwise ``alloc_ready`` is 0 and the lane asks again. A slot freed by DONE reaches
   the pool two cycles later, and when slots are scarce a lane can wait up to
   ``NUM_LANES - 1`` cycles for its turn.
 
-The lane asks from its decode register, one slot a cycle, and gates
+The lane looks up from its decode register, one index a cycle, and gates
 ``alloc_valid`` in the same cycle by the freeze, the queue's activity, its epoch and
 the squash. The fault unit's answer depends only on the queue and index, so its lookup
 has about 300 ps of the cycle. A lane asks for a new slot only for an active queue
-that is not frozen, and for a reissue only for an index below the reissue limit: the
-larger of the limit it already had and its issue index when the queue was rewound, so
-a second fault before the reissue ends keeps the rest of the range.
+that is not frozen and only outside the reissue range, which ends at the reissue
+limit: the larger of the limit it already had and its issue index when the queue was
+rewound, so a second fault before the reissue ends keeps the rest of the range. An
+index of the range whose slot the lookup does not find was freed by a DONE. The lane
+skips it and counts it as issued, so the range still ends. A descriptor or command
+whose tag a DONE frees is dropped from decode, the multiply and add stages and the
+command register, and is not loaded into the port register.
 
 Restart
 ~~~~~~~
