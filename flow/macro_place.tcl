@@ -117,19 +117,56 @@ foreach pair $pairs {
 
 # COUNTER STORE
 # Two pairs stacked in the top row east of the keep-out, their backs against
-# the middle prefetch column where the inner column leaves its top slot.
-set store_right $east_middle
-set store_left [expr {$store_right - $pair_width}]
+# the middle prefetch column where the inner column leaves its top slot. The
+# pairs take the band's channel, so that both pin edges stand 2.2 to 2.9 um from
+# an M5 strap pair, and both files move off the M5 tracks through their pins.
+# With 14 um channels the west pin edge lay 0.55 um from a strap pair, M5
+# tracks ran through both pin columns, and the router left about 1,100 markers
+# there on one netlist.
+set store_east [expr {$east_middle - $file_width}]
+set track_phase [expr {fmod($store_east - 0.012, 0.048)}]
+set store_east [expr {$store_east - fmod($track_phase - 0.012 + 0.048, 0.048)}]
+set store_left [expr {$store_east - $band_channel - $file_width}]
+set track_phase [expr {fmod($store_left + $file_width - 0.012, 0.048)}]
+set store_left [expr {$store_left + fmod(0.032 - $track_phase + 0.048, 0.048)}]
 set store_bottom [expr {$row_bottom + 2 * $row_pitch}]
 if {$store_left < $die_middle + 22.0} {
     utl::error FLW 905 "The counter store would overlap the keep-out by [expr {$die_middle + 22.0 - $store_left}] um"
+}
+foreach {edge pin_left} [list [expr {$store_left + $file_width}] -0.024 $store_east 0.0] {
+    set strap_phase [expr {fmod($edge - 0.3, 5.4)}]
+    if {min($strap_phase - 0.312, 5.4 - $strap_phase) < 2.0} {
+        utl::error FLW 907 "A counter store pin edge at $edge um stands within 2 um of an M5 strap pair"
+    }
+    set track_phase [expr {fmod($edge + $pin_left - 0.012, 0.048)}]
+    if {$track_phase < 0.001 || $track_phase > 0.048 - 0.024 - 0.001} {
+        utl::error FLW 908 "An M5 track runs through the counter store pins at $edge um"
+    }
 }
 for {set pair 0} {$pair < 2} {incr pair} {
     set y [expr {$store_bottom + $pair * $rob_height}]
     set west_bank [expr {2 * $pair}]
     set east_bank [expr {2 * $pair + 1}]
     place_memory "u_progress.g_bank\\\[$west_bank\\\].u_sram.u_macro" fakeregfile_128x64 $store_left $y MY
-    place_memory "u_progress.g_bank\\\[$east_bank\\\].u_sram.u_macro" fakeregfile_128x64 [expr {$store_right - $file_width}] $y R0
+    place_memory "u_progress.g_bank\\\[$east_bank\\\].u_sram.u_macro" fakeregfile_128x64 $store_east $y R0
+}
+
+# COUNTER STORE PIN CORRIDORS
+# Each file's tied and buffered write inputs drew their cells against its pin
+# edge, and the router could not bring the M4 pins out between them. A strip of
+# 3 um along each pin edge stays free of cells, since the tap step cuts the rows
+# there. The blockages belong to the files, so the keep-out scripts pass them by.
+set corridor [ord::microns_to_dbu 3.0]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match "u_progress.g_bank*" [string map {\\ ""} [$inst getName]]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $corridor}] [$box yMax] $inst
+    } else {
+        odb::dbBlockage_create $block [expr {[$box xMin] - $corridor}] [$box yMin] [$box xMin] [$box yMax] $inst
+    }
 }
 
 set unplaced 0

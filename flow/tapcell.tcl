@@ -1,10 +1,11 @@
-# ROWS AT THE KEEP-OUT
-# The tap step cuts rows only at macros. Rows through the keep-out are split
-# here at its hard blockage, so no tap or endcap lands inside it and the
-# endcaps close the rows 2 um from the monitor.
+# ROWS AT THE KEEP-OUT AND THE PIN CORRIDORS
+# The tap step cuts rows only at macros. Rows through the keep-out and the
+# counter store's pin corridors are split here at their hard blockages, so no
+# tap or endcap lands inside them and the endcaps close the rows 2 um from the
+# monitor and at the corridors' edges.
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft] || [$blockage getInstance] ne "NULL"} {
+    if {[$blockage isSoft]} {
         continue
     }
     set box [$blockage getBBox]
