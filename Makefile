@@ -14,6 +14,7 @@ include tests/scan/scan.mk
 include scripts/targets/targets.mk
 include scripts/power/power.mk
 include scripts/views/views.mk
+include tests/mark/mark.mk
 
 .PHONY: all model lint bench four-state latency signoff-ci early check-floorplan ci signoff self-test equiv-final
 
@@ -102,7 +103,7 @@ ci:
 # recipe fails at the end with the list. The sign-off counts only when its last
 # line is SIGNOFF PASS. SIGNOFF_ARGS=--release holds it to the release bars.
 SIGNOFF_OWN_CHECKS = equiv-final latency four-state-reset restart-select-proof window-check coverage scan-flush \
-	scan-flush-timed targets clock-report power-sources views-check
+	scan-flush-timed targets clock-report power-sources views-check mark-mutants
 SIGNOFF_LOG = build/signoff/urmia_cse.log
 
 signoff: final

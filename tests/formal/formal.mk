@@ -52,21 +52,27 @@ restart-select-proof-self-test: $(foreach mutant,$(RESTART_SELECT_MUTANTS),$(FOR
 	done
 	@echo "restart-select-proof-self-test: the proof failed on every patched copy as it must"
 
-# SLOT WINDOW IN THE BENCH
+# SLOT WINDOW AND SLOT LOOKUP IN THE BENCH
 # The proof above assumes that a queue's slots lie within 8 ring indices, and
-# tb/window_checks.sv checks it on the slot table in every bench run. The checker
-# reads the RTL's hierarchy, so it stays out of the bench that sign-off also runs
-# on the netlist, and a copy of the bench with it added is built here.
+# tb/window_checks.sv checks it on the slot table in every bench run.
+# tb/mark_checks.sv checks that a descriptor leaving decode with its slot is
+# still found by the lookup, which makes the reissue mark equal to the lookup's
+# answer. The checkers read the RTL's hierarchy, so they stay out of the bench
+# that sign-off also runs on the netlist, and a copy of the bench with them
+# added is built here.
 WINDOW_BUILD := build/verify/window
-WINDOW_BENCH_FILES := $(filter-out tb/urmia_cse_tb.sv tb/window_checks.sv,$(TB_FILES)) tb/window_checks.sv
+WINDOW_BENCH_FILES := $(filter-out tb/urmia_cse_tb.sv tb/window_checks.sv tb/mark_checks.sv,$(TB_FILES)) \
+	tb/window_checks.sv tb/mark_checks.sv
 WINDOW_SELF_TEST_RUN := test=single_queue
+MARK_SELF_TEST_RUN := test=freed_reissue
 
 .PHONY: window-check window-check-self-test
 
 $(WINDOW_BUILD)/urmia_cse_tb.sv: tb/urmia_cse_tb.sv
 	mkdir -p $(dir $@)
-	sed -e '/^  \/\/ PORT RULES$$/i\  window_checks u_window (.clk(clk), .core_running(core_running));\n' $< > $@
+	sed -e '/^  \/\/ PORT RULES$$/i\  window_checks u_window (.clk(clk), .core_running(core_running));\n  mark_checks #(.NUM_LANES(LANES)) u_mark (.clk(clk), .core_running(core_running));\n' $< > $@
 	grep -q "window_checks u_" $@
+	grep -q "mark_checks .* u_mark" $@
 
 # The slot index of every odd ring index moves by 16, which the lookup on index
 # bits 3:0 does not see but which breaks the window of any queue with two
@@ -74,6 +80,13 @@ $(WINDOW_BUILD)/urmia_cse_tb.sv: tb/urmia_cse_tb.sv
 $(WINDOW_BUILD)/bad/cse_fault.sv: rtl/cse_fault.sv
 	mkdir -p $(dir $@)
 	sed -e 's/slot_index\[slot\] <= alloc_index\[lane\];/slot_index[slot] <= alloc_index[lane] ^ {alloc_index[lane][0], 4'"'"'b0000};/' $< > $@
+	! cmp -s $< $@
+
+# A descriptor that holds its slot in decode is no longer dropped when a DONE
+# frees the slot, as before the freed-slot repair.
+$(WINDOW_BUILD)/mark_bad/cse_lane.sv: rtl/cse_lane.sv
+	mkdir -p $(dir $@)
+	sed -e 's/| (decode_allocated & freed(report_done, report_tag, decode_tag)));/);/' $< > $@
 	! cmp -s $< $@
 
 $(WINDOW_BUILD)/good/obj/$(TB_TOP): $(WINDOW_BUILD)/urmia_cse_tb.sv $(WINDOW_BENCH_FILES) $(wildcard tb/*.svh) $(TB_DESIGN_FILES)
@@ -89,7 +102,14 @@ $(WINDOW_BUILD)/bad/obj/$(TB_TOP): $(WINDOW_BUILD)/urmia_cse_tb.sv $(WINDOW_BUIL
 	  --Mdir $(dir $@) -o $(TB_TOP) > $(WINDOW_BUILD)/bad/build.log 2>&1 \
 	  || (tail -40 $(WINDOW_BUILD)/bad/build.log; exit 1)
 
-# Every run of the run list must pass with the checker in place.
+$(WINDOW_BUILD)/mark_bad/obj/$(TB_TOP): $(WINDOW_BUILD)/urmia_cse_tb.sv $(WINDOW_BUILD)/mark_bad/cse_lane.sv $(WINDOW_BENCH_FILES) $(wildcard tb/*.svh) $(TB_DESIGN_FILES)
+	mkdir -p $(dir $@)
+	$(SIM_VERILATOR) -j $(TB_THREADS) --top-module $(TB_TOP) -I$(TB_INCLUDE) \
+	  $(subst rtl/cse_lane.sv,$(WINDOW_BUILD)/mark_bad/cse_lane.sv,$(TB_DESIGN_FILES)) $(WINDOW_BENCH_FILES) $< \
+	  --Mdir $(dir $@) -o $(TB_TOP) > $(WINDOW_BUILD)/mark_bad/build.log 2>&1 \
+	  || (tail -40 $(WINDOW_BUILD)/mark_bad/build.log; exit 1)
+
+# Every run of the run list must pass with the checkers in place.
 window-check: $(WINDOW_BUILD)/good/obj/$(TB_TOP)
 	@mkdir -p $(WINDOW_BUILD)/good/logs
 	@failed=0; \
@@ -104,10 +124,15 @@ window-check: $(WINDOW_BUILD)/good/obj/$(TB_TOP)
 	done; \
 	[ $$failed -eq 0 ]
 
-window-check-self-test: $(WINDOW_BUILD)/bad/obj/$(TB_TOP)
+window-check-self-test: $(WINDOW_BUILD)/bad/obj/$(TB_TOP) $(WINDOW_BUILD)/mark_bad/obj/$(TB_TOP)
 	@mkdir -p $(WINDOW_BUILD)/bad/logs
 	@log=$(WINDOW_BUILD)/bad/logs/$(WINDOW_SELF_TEST_RUN).log; \
 	$< +$$(echo $(WINDOW_SELF_TEST_RUN) | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	grep -m 1 "BENCH FAIL: slots of queue" $$log \
 	  || { echo "window-check-self-test: the checker did not fire on the moved slot indices"; tail -5 $$log; exit 1; }
-	@echo "window-check-self-test: the checker failed the moved slot indices as it must"
+	@log=$(WINDOW_BUILD)/mark_bad/logs/$(MARK_SELF_TEST_RUN).log; mkdir -p $(WINDOW_BUILD)/mark_bad/logs; \
+	$(WINDOW_BUILD)/mark_bad/obj/$(TB_TOP) +$$(echo $(MARK_SELF_TEST_RUN) | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) \
+	  +verilator+error+limit+1000 > $$log 2>&1; \
+	grep -m 1 "BENCH FAIL: lane .*which the slot lookup does not find" $$log \
+	  || { echo "window-check-self-test: the mark checker did not fire on the lane that keeps freed slots"; tail -5 $$log; exit 1; }
+	@echo "window-check-self-test: the checkers failed the moved slot indices and the kept freed slot as they must"
