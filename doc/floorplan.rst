@@ -19,9 +19,9 @@ The memories cover 26,779 um\ :sup:`2` by their LEF outlines (16 of
 118,645 cells of 16,417 um\ :sup:`2`, so the core is
 (16,417 + 26,779) / 0.58 = 74,476 um\ :sup:`2`, which as a 2:3 rectangle on the
 row and site grid is 224.21 x 336.15 um (75,368 um\ :sup:`2`). A margin of
-about 2.2 um on each side makes the die 228.54 x 340.65 um. The flow derives
-the outline from the netlist it is given. The RTL is frozen, so this outline
-is the frozen one.
+about 2.2 um on each side makes the die 228.54 x 340.65 um. The flow sets
+this outline as it stands, so that a later netlist with more cells fills the
+same core more densely and the die stays inside its area limit.
 
 ======  ============  =====================  =====================
 Lanes   Cells         Core (um)              Die (um)

@@ -55,6 +55,14 @@ Queue control
   an overflow. The register block starts no other access while it, or its own
   doorbell register, holds a doorbell.
 
+Fetch pick
+~~~~~~~~~~
+
+Fetch picks in round-robin order among the queues that are active and have both
+posted descriptors and room. A queue that still has an operation between its pick and
+the write-back of its indices keeps its turn, and the pick waits for it, so a queue
+never loses a whole round to its own previous burst.
+
 Drain
 ~~~~~
 
@@ -86,6 +94,12 @@ it about three reads in eight would be refused. ``pfb_read_valid`` comes straigh
 from a register, so a read granted in the first cycle of a freeze is dropped inside
 the lane. ``pfb_read_data_valid`` marks the data two cycles after the grant, with the
 first descriptor in bits 255:0.
+
+The lanes take turns at the head of the buffer's read order, and each lane keeps a
+copy of the turn. A read at the head is refused only by a drain write, which the pick
+avoids. Outside its turn a lane asks for two descriptors only if its lane queue also
+has room for two more in the next cycle, when it is at the head, so that a refused
+pair does not turn that read into a single.
 
 Slot allocation
 ~~~~~~~~~~~~~~~

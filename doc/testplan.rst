@@ -307,7 +307,8 @@ two clocks never share an edge.
      - The freed index is not offered again, the other seven members are
        reissued in ring order with their own tags and the reissue mark, no
        new slot is allocated to the queue, and the queue ends idle with error
-       2 and ``QUEUE_INDEX`` 7. 64 free slots at the end
+       2 and ``QUEUE_INDEX`` at the freed index, where ``C`` stops. 64 free
+       slots at the end
      - Progress ports (DONE out of order), Errors, Enable and disable, Faults
        and restart, Interface revision 1
    * - ``+test=sustained``
@@ -893,7 +894,8 @@ below.
   shows the error or the queue is seen idle.
 * The enabled bit of QUEUE_STATUS is not judged while a queue is in error,
   and QUEUE_INDEX is not judged after a DONE out of order, except in
-  ``freed_reissue``, where it must count the seven DONEs in order that follow.
+  ``freed_reissue``, where ``C`` must rise to the freed index and stop there,
+  since the oldest in-flight command is the one at ring index ``C``.
 * A DONE that frees a member of a restart set during its reissue removes the
   member from the reissue, even if its command is already inside the lane.
   Only the command that a port register offers stays, so ``freed_reissue``

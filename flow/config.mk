@@ -25,11 +25,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The outline is 2:3 (width to height) at 58% of the core for cells and
-# memories together, as synthesis gives them.
-export CORE_UTILIZATION = 58
-export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN = 2.16
+# The outline is the one derived in the floorplan note, fixed so that a new
+# netlist keeps the die inside its area limit.
+export DIE_AREA = 0 0 228.541 340.652
+export CORE_AREA = 2.160 2.160 226.368 338.310
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

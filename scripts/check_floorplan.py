@@ -11,7 +11,7 @@ KEEPOUT_WIDTH = 40.0
 KEEPOUT_HEIGHT = 30.0
 KEEPOUT_MARGIN = 2.0
 ASPECT = 1.5
-UTILISATION_SETTING = 58.0
+DIE_AREA_SETTING = "0 0 228.541 340.652"
 SLVT_LIMIT_PCT = 35.0
 CHAINS = 16
 PCLK_CHAIN = 15
@@ -194,8 +194,8 @@ def main():
                    f"{core_width:.1f} x {core_height:.1f} um")
     failures.check(abs(die_height / die_width - ASPECT) <= 0.02 * ASPECT, "die outline is 2:3",
                    f"{die_width:.1f} x {die_height:.1f} um")
-    failures.check(float(settings.get("CORE_UTILIZATION", "0")) == UTILISATION_SETTING,
-                   "starting utilisation setting", settings.get("CORE_UTILIZATION", "unset"))
+    failures.check(" ".join(settings.get("DIE_AREA", "").split()) == DIE_AREA_SETTING,
+                   "die area setting", settings.get("DIE_AREA", "unset"))
 
     unknown = sorted({master for master, *_ in design["components"].values() if master not in cells})
     failures.check(not unknown, "every master has a LEF", ", ".join(unknown[:5]))
@@ -215,7 +215,7 @@ def main():
                 counted += 1
                 slvt += master.endswith("_SL")
     utilisation = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-    failures.check(UTILISATION_SETTING <= utilisation <= 80.0, "placed utilisation", f"{utilisation:.1f}%")
+    failures.check(58.0 <= utilisation <= 80.0, "placed utilisation", f"{utilisation:.1f}%")
     slvt_pct = 100.0 * slvt / max(counted, 1)
     failures.check(slvt_pct <= SLVT_LIMIT_PCT, "SLVT share of cells", f"{slvt_pct:.1f}% of {counted}")
 
