@@ -355,7 +355,7 @@ module reset_check_tb;
     wait_cycles(60);
 
     // ONE QUEUE, FOUR DESCRIPTORS, ONE FAULT
-    apb_expect(12'h000, 32'hFFFF_FFFF, 32'h4353_0002);
+    apb_expect(12'h000, 32'hFFFF_FFFF, {16'h4353, cse_pkg::INTERFACE_REVISION, 8'd2});
     apb_write(QUEUE_REGISTERS + 12'h00, RING_BASE[31:0]);
     apb_write(QUEUE_REGISTERS + 12'h04, RING_BASE[63:32]);
     apb_write(QUEUE_REGISTERS + 12'h08, {4'd0, 20'h0_0A5C, 3'd0, 5'd3});
