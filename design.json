@@ -64,19 +64,16 @@
     "plusargs": [
       "+test=workload",
       "+test=lockstep",
-      "+test=single_queue",
+      "+test=single_queue+sustained",
       "+test=faults",
-      "+test=half_beat",
+      "+test=half_beat+freed_reissue",
       "+test=resets",
       "+test=reenable",
       "+test=rings",
-      "+test=errors",
+      "+test=errors+doorbell_order",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=doorbell_order",
-      "+test=freed_reissue",
-      "+test=sustained"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

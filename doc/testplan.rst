@@ -145,7 +145,11 @@ Run list
 
 Sign-off runs each line below once, with ``+period_ns=0.9`` added. ``clk``
 toggles at ``period_ns`` and ``pclk`` at 10 ns from an odd picosecond, so the
-two clocks never share an edge.
+two clocks never share an edge. Sign-off allows twelve runs, so a run may chain
+parts with ``+``. Each later part starts after a core reset, with the link
+partners' settings as at power-up. ``doorbell_order``, ``freed_reissue`` and
+``sustained`` run as second parts behind ``errors``, ``half_beat`` and
+``single_queue``, and each also runs alone as ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +280,7 @@ two clocks never share an edge.
        recovered and given a new ring when it stops
      - The common checks, then idle status of every queue and 64 free slots
      - All of the above under stress
-   * - ``+test=doorbell_order``
+   * - ``+test=errors+doorbell_order``, the second part
      - Rings of 64. A queue with two slow commands in flight is rung for 100
        descriptors, which overflows its ring, while ``axi_arready`` is held low
        for 500 cycles behind a doorbell of 32 to another queue and 0 to 3
@@ -295,7 +299,7 @@ two clocks never share an edge.
        the queue read before its disable is tried again once it is idle
      - APB port (APB order), Doorbells, Enable and disable, Requests that meet
        (disable and a doorbell in flight), Clocks and resets (clock ratio)
-   * - ``+test=freed_reissue``
+   * - ``+test=half_beat+freed_reissue``, the second part
      - Queues 1, 2, 3 and 5 keep taking slots throughout. Queue 9 holds
        indices 0 to 7 in flight, all slow but index 0, with four more
        descriptors behind them. A DONE frees one of indices 2 to 5 out of
@@ -311,7 +315,7 @@ two clocks never share an edge.
        slots at the end
      - Progress ports (DONE out of order), Errors, Enable and disable, Faults
        and restart, Interface revision 1
-   * - ``+test=sustained``
+   * - ``+test=single_queue+sustained``, the second part
      - 64 queues with rings of 512. Even doorbells of 46 to 64 descriptors go
        to the queue with the most room as fast as the APB takes them. Memory
        returns one beat per cycle with a first-beat latency of 100 cycles, and
@@ -839,7 +843,7 @@ Mutants section). The coverage, reset check and mutant figures are in the
 sections above.
 
 On the RTL of commit 39b0699 those twelve runs still pass in both simulators,
-and the three runs after them fail in both:
+and the three new tests, then runs of their own, fail in both:
 
 .. list-table::
    :header-rows: 1
