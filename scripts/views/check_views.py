@@ -240,7 +240,8 @@ def def_pins(path):
            re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
     keepouts = []
-    for match in re.finditer(r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+    # A blockage that belongs to a component is a memory's pin corridor, not the keep-out.
+    for match in re.finditer(r"- PLACEMENT (?:\+ (?:SOFT|PUSHDOWN|PARTIAL \S+) )*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                              blockages.group(1) if blockages else ""):
         keepouts.append(tuple(int(value) / units for value in match.groups()))
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
