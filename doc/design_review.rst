@@ -23,8 +23,8 @@ test plan) or the flow run that covers it.
      - high
      - 8-entry lane queue, entries reserved at grant
      - ``workload`` (64 queues, 2.000) and ``lockstep`` (12 queues in step,
-       1.990, still short of 2.0; 8 queues in step, 1.757 at an 18-cycle
-       turnaround and 1.993 at 6, limited by 8 commands in flight a queue; see Lockstep throughput below)
+       1.993, still short of 2.0; 8 queues in step, 1.827 at an 18-cycle
+       turnaround and 1.994 at 6, limited by 8 commands in flight a queue; see Lockstep throughput below)
    * - R2
      - Doorbells through the APB handshake take 4 ``pclk``, so rings of 64 cap the
        block at about 1.44 descriptors per cycle.
@@ -188,7 +188,7 @@ the final database of ``runs/grid-lanes2.rst``:
 Lockstep throughput (R1)
 ------------------------
 
-Twelve queues in lockstep, six a lane, stay at 1.990 descriptors per cycle,
+Twelve queues in lockstep, six a lane, stayed at 1.990 descriptors per cycle on the frozen RTL,
 inside the conditions of the interface note. The first reading was that every
 queue stands at the same ring index, so the two lanes meet in the same
 prefetch bank. We probed the lanes in the 6,000-cycle window of the
@@ -238,12 +238,19 @@ none of them in the repository:
      - 1.993
      - 1.752
      - 1.994
+   * - Release 1.1: pairs asked outside the head turn only with room for a pair
+       at the head next, and fetch's pick waiting at a busy queue
+     - 2.000
+     - 1.993
+     - 1.827
+     - 1.994
 
 The bank offset removes the refusals between lanes (refused reads fell from
 14.4% to 13.4%) but not those by the drain, and it costs the 64-queue
 workload its 2.000, which is a sign-off goal. Preferring pairs nearly closes
-lockstep but loses the same cycle in the workload. None was kept, and the
-lockstep figure stays open at 1.990 with this cause. The 8-queue runs have four
+lockstep but loses the same cycle in the workload. None was kept. The repair
+of the lane read path in release 1.1 raised lockstep to 1.993 and kept the
+workload at 2.000, and the figure stays open at 1.993 with this cause. The 8-queue runs have four
 queues a lane, fewer than the six that the interface note requires.
 
 Interface revision 1
@@ -254,7 +261,8 @@ Interface revision 1 (the reissue mark in command bit 253 and the revision in
 was given only the interface note with its new section and the change as asked
 for. The rows below are the faults that the reviewer showed, and the fix made to
 the interface note before the bench and the RTL patch were written. The bench is
-the patched copy of the testbench that ``make eco1-bench`` runs.
+the patched copy of the testbench that ``make eco1-bench`` ran at commit
+5972652, which the bench has since taken in.
 
 .. list-table::
    :header-rows: 1

@@ -41,6 +41,8 @@ Run                                         Stage         WNS     TNS         Ho
 `eco1-lanes2`_, first ECO, sign-off         sign-off      +39.4   0           +7.8     0 added   0        21,741
 `eco1-lanes2`_, slew buffer, final          final         +42.2   0           +10.0    0 added   0        not run
 `eco1-lanes2`_, slew buffer, partial        sign-off      +40.1   0           +8.0     not run   not run  not run
+`repair-lanes2`_, pin corridors, final      final         +32.9   0           +10.2    22        0        21,872
+`repair-lanes2`_, same layout, partial      sign-off      +35.3   0           +9.5     not run   not run  not run
 ==========================================  ============  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
@@ -63,3 +65,4 @@ Run                                         Stage         WNS     TNS         Ho
 .. _signoff-release: signoff-release.rst
 .. _shift-lanes2: shift-lanes2.rst
 .. _eco1-lanes2: eco1-lanes2.rst
+.. _repair-lanes2: repair-lanes2.rst

@@ -298,3 +298,13 @@ Not done
   sharing the procedures means moving them into a file of their own under
   ``flow/``, which changes the stamps of the release's layout stages. That
   was left for a change that rebuilds the layout anyway.
+
+Outcome
+-------
+
+The ECO was not released. The repairs that followed (``repair-lanes2``)
+changed fetch, the register block and the lanes too deeply for an ECO, so
+the RTL took interface revision 1 and the design was laid out anew. The
+ECO's scripts stay in ``eco/eco1`` and run at commit 5972652, and the items
+under Not done end with it. The lookup-only mark is the same design since
+the freed-slot repair (``make window-check`` checks that in every run).
