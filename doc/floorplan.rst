@@ -99,7 +99,7 @@ The counter store stands in the top row east of the keep-out as two pairs of
 ``fakeregfile_128x64``, banks 0 and 1 at y = 181.15 and banks 2 and 3 at
 y = 214.75, at x = 146.48 (MY) and 170.52 (R0), with its back to the east
 middle column. The pairs take the band's 15.68 um channel and are set off the
-M5 tracks, so both pin edges stand 2.2 to 2.9 um from an M5 strap pair, and
+M5 tracks, so both pin edges stand 2.1 to 3.0 um from an M5 strap pair, and
 a 3 um corridor along each pin edge has no rows, because the files' tied and
 buffered write inputs crowded the pins and left the router markers there
 (``runs/repair-lanes2.rst``). The in-flight table and restart select take the space west of

@@ -77,10 +77,12 @@ Same, with 3 um pin corridors             0
 ========================================  =======================  ==========
 
 The store now takes the north band's 15.68 um channel, both pin edges stand
-2.2 to 2.9 um from an M5 strap pair and off the M5 tracks, and a 3 um corridor
+2.1 to 3.0 um from an M5 strap pair and off the M5 tracks, and a 3 um corridor
 along each file's pin edge has no rows. The repaired netlist also grew the
 outline that the flow sized at 58% to 228.92 x 341.21 um, over the die limit,
-so the outline is now set to the derived 228.54 x 340.65 um.
+so the outline is now set to the derived 228.54 x 340.65 um. The memory script's
+comment gives 2.2 to 2.9 um, as computed before the outline was fixed; its own
+check of at least 2 um holds on the fixed outline.
 
 Layout
 ------
