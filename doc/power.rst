@@ -150,8 +150,10 @@ that is 3.6 W/mm\ :sup:`2` with the specification's macro figures, against the
 1.65 to 1.8 W/mm\ :sup:`2` that the plan assumed. The earlier layout of
 ``runs/signoff-grid-lanes2.rst`` read 271.7 mW.
 
-The IR cases below were run on the current final layout (``6_final.def``
-with MD5 ``9d96a1b6``), one run each of the case's configuration with
+The layout of release 1.1 (``6_final.def`` with MD5 ``87a292e8``) reads
+270.3 mW and, with the pad points, VDD 2.70% (18.9 mV, at the page-request
+table) and VSS 1.79% (12.5 mV) in its whole sign-off run. The IR cases below
+were run on the layout of release 1.0.1 (MD5 ``9d96a1b6``) and not again, one run each of the case's configuration with
 ``--only power,ir -j 2``, two runs side by side, each in 19 to 20 minutes.
 Every run reads 269.8 mW, the power of the whole sign-off run
 ``runs/signoff-gates-lanes2.rst``, whose pad-point figures the first row

@@ -1,3 +1,86 @@
+Release 1.1
+===========
+
+Release 1.1 of Urmia-CSE takes interface revision 1 (the reissue mark in
+command bit 253 and the revision in ``ID``) into the RTL and repairs three
+defects found at the ports: a register access that overtook a doorbell still
+inside the core, a restart-set member whose slot a DONE freed before its
+reissue, and lanes that lost cycles at two descriptors per cycle. The design
+is laid out anew on the flow of release 1.0.1, with the counter store moved
+so that its pin edges route (``runs/repair-lanes2.rst``). ECO 1 on the
+release 1.0.1 database is not part of it.
+
+Sign-off
+--------
+
+Release 1.1 is commit daa4f65, and the commits after it change only documents,
+the layout pictures and the coverage self-test's choice of run. In a clean
+checkout beside the locked files, with an empty build folder and an empty
+home folder, ``make final FLOW_THREADS=8`` rebuilt the layout to GDS from 04:07
+(DEF MD5 ``87a292e8``, the same as the working copy's). The own checks then ran
+from the recipe's list, and the recipe's sign-off step, ``make signoff
+SIGNOFF_OWN_CHECKS= FLOW_THREADS=8 SIGNOFF_ARGS=--release``, ran beside them
+from 04:31 instead of after them, to fit the time. The own checks ran on commit
+0a5bb10, which differs from daa4f65 only by the sign-off record, and every one
+passed:
+
+============================  ======================================================
+Check                         Result
+============================  ======================================================
+equiv-final                   ``EQUIVALENCE PASS``
+latency                       5 cycles (at most 6), 7 cycles (at most 9)
+four-state-reset              four seeds, no control output unknown after reset
+restart-select-proof          proof passes
+window-check                  12 of 12 runs with the slot window and mark checkers
+coverage                      lines 99.8%, branches 99.3% (bar 90%)
+scan-flush                    ``SCAN PASS chains=16 flops=25168 longest=1666``
+scan-flush-timed              0 timing-check violations at SS (312 s) and FF (300 s)
+targets                       SLVT 11.1%, latency 5 and 7, restart select one stage
+                              with +47.8 ps, every bus segment passing
+clock-report, power-sources   pass (clk at SS: 24,989 registers, skew 58.2 ps)
+views-check                   pass, 1,936 pin shapes of 1,855 pins, every model
+                              within 3.5 ps
+mark-mutants                  3 of 3 mutants caught
+============================  ======================================================
+
+The sign-off step ran from 04:31 to 06:14 (5,974 s for its longest check,
+routing), and its last line is::
+
+    SIGNOFF FAIL urmia_cse (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the design passed: lock (2 of 2, the checkout beside the
+locked files), design, bench, coverage (lines 99.7%, branches 99.0%), mutants
+(26 of 30 over all modules, 18 of 20 in control logic), gatesim, size, equiv,
+rtl, structure, crossings, placement, macros, grid, routing (0 violations, 0
+opens, 0 shorts), power (270.3 mW), ir (VDD 2.70%, VSS 1.79%), drc, lvs,
+corners, parasitics, slack (setup +35.3 ps at SS, hold +9.5 ps at FF),
+clocks (clk port skew 35.1 ps), electrical, sdc, constrained, exceptions and
+goals. The record check failed on one of its 29 figures::
+
+    fail wire_length_um: 1.6992e+06, recorded as 1.6632e+06 (within 3.33e+04)
+
+Release 1.1 is therefore not signed off. The layout's wire length is 2.16%
+longer than release 1.0.1's, and the partial run that renewed the record
+before the release run left out the routing check, which gives that figure
+and takes most of two hours. A run with ``--record`` that includes the
+routing check, and then a release run, remain to be done.
+
+The record that this run compares with was renewed before it by a partial run
+with ``--record`` on the same layout (bench, size, placement, slack, power and
+parasitics), because sign-off refuses to write the record in a release run.
+The figures of the exceptions and of the wire length are those of release
+1.0.1's record.
+
+Open items
+----------
+
+* Twelve queues in lockstep give 1.993 descriptors per cycle against 2.0
+  (review finding R1).
+* Global route ends 22 tracks over its derated capacity; detailed routing has
+  no marker.
+* IR drop with the bump array moved was not measured again on this layout.
+* The weaknesses of the repairs listed in ``doc/status.rst``.
+
 Release 1.0.1
 =============
 

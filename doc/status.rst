@@ -13,12 +13,24 @@ Closed
   machine running out of memory, and the same command with ``--release`` then
   ran in that checkout on that build: ``SIGNOFF PASS urmia_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
   (``doc/release.rst``, ``runs/shift-lanes2.rst``).
+* A register access waits for every earlier doorbell until it has raised ``P``
+  or been dropped, a restart-set member freed by a DONE before its reissue is
+  skipped, and two lanes issue two commands per cycle under the sustained
+  workload of the interface note's Performance conditions (``errors+doorbell_order``,
+  ``half_beat+freed_reissue`` and ``single_queue+sustained``, each seen to fail
+  on the RTL of commit 39b0699).
+* The reissue mark's mutants: ``make mark-mutants`` catches a mark stuck at 0
+  or 1 and a revision of 0, and is seen to fail on a comment-only mutant. A mark
+  taken from the slot lookup alone is the same design since the freed-slot
+  repair, which ``tb/mark_checks.sv`` checks in every run of ``make
+  window-check`` and which fires on a lane that keeps a freed slot in decode.
 
 * The specification (``doc/interface.rst``), the plan with its derived sizes, and
   both protocol models (``doc/model.rst``).
-* The RTL at full size, two lanes, 32 macros, frozen at commit f3d0161.
+* The RTL at full size, two lanes, 32 macros, with interface revision 1 and the
+  repairs of release 1.1 (last RTL change in commit 230b433).
 * The testbench's 12 runs pass in the two-state simulator that sign-off uses and
-  in the four-state one. Line coverage 99.8% (913 of 915) and branch coverage
+  in the four-state one; three of them chain a second part after a core reset. Line coverage 99.8% (913 of 915) and branch coverage
   99.3% (422 of 425) over all runs, with two exclusions and their reasons
   (``tests/coverage/exclusions.txt``).
 * Mutants: 26 of 30 over all modules (bar 85%) and 18 of 20 in control logic,
@@ -60,46 +72,55 @@ Closed
 Open
 ----
 
-* ECO 1 (interface revision 1) is made on the release 1.0.1 database by ``make
-  eco1`` and meets its goals. Its first database passed 28 checks of a whole
-  sign-off and failed electrical: five pins of the port register's select net
-  at 0.339 ns against the 0.32 ns slew limit at SS, after the ECO hung the new
-  port bit's select gate on it 121.8 um away. The ECO's repair now buffers such
-  loads and its report fails on any pin over a limit; the second database has
-  no pin over a limit in its own report, and its own checks (equivalence, both
-  scan flushes, targets, clock report, feed points, views check) pass. Its whole
-  sign-off, ``make signoff`` over both configurations from a clean checkout, and
-  release 1.1 are not done (``runs/eco1-lanes2.rst``).
-* ECO 1: ``make eco1-mark-mutants`` catches a mark stuck at 0 or 1 and a
-  revision of 0, but not a mark taken from the slot lookup alone, which differs
-  only when a DONE that does not name the oldest command frees the slot while
-  its reissue waits for the saved count. No bench case makes that happen, so
-  the check fails and the survivor is listed.
+* Release 1.1 (interface revision 1 in the RTL, the repairs of doorbell order,
+  freed reissue slots and the lane read path, and a new layout) is not signed
+  off. In a clean checkout every own check passed, and the whole sign-off with
+  the release bars passed 28 checks and failed the record on the wire length
+  alone (1,699,191 um against 1,663,230 um recorded for release 1.0.1, 2.16%
+  over the 2% bar). A record run with the routing check and a release run
+  remain (``doc/release.rst``, ``runs/repair-lanes2.rst``).
+* ECO 1 on the release 1.0.1 database is not released. Its scripts in
+  ``eco/eco1`` run at commit 5972652 and are outside the build, since the RTL
+  now holds interface revision 1 and the design is laid out anew
+  (``runs/eco1-lanes2.rst``).
 
-* Global route ends 10 tracks over its derated capacity, one track on each of
-  ten gcells, six of them on M6 beside the via stacks over the memory columns'
-  edges, so ``make grt`` fails. Four attempts are recorded (2,211, 73, 10 and 2
+* Global route ends 22 tracks over its derated capacity on the layout of
+  release 1.1, 14 of them on M6 beside the via stacks over the memory columns'
+  edges (10 on release 1.0.1). Four attempts are recorded (2,211, 73, 10 and 2
   tracks); the last took the stacks over the prefetch memories out, but still
   overflowed, lost 2.4 ps of setup and was not checked for IR, so it was not kept
   (``runs/grt-lanes2-clear.rst``). Detailed routing ends with no marker, and
   sign-off's routing check passes.
-* Review finding R1: twelve queues in lockstep reach 1.990 descriptors per cycle,
-  eight reach 1.757. Three RTL changes were measured and none kept, because each
-  costs the 64-queue workload its 2.000 (``doc/design_review.rst``, section
+* Review finding R1: twelve queues in lockstep reach 1.993 descriptors per cycle
+  (1.990 before the lane read path was repaired), eight reach 1.827. Three earlier
+  RTL changes were measured and none kept, because each cost the 64-queue
+  workload its 2.000 (``doc/design_review.rst``, section
   Lockstep throughput; row in ``signoff/pending``).
-* Static IR drop with the bump array moved: the assumed position gives VDD
-  2.63% and VSS 1.85%, half a pitch in y 2.84% and in both 2.75%, but half a
+* Static IR drop: the layout of release 1.1 gives VDD 2.70% and VSS 1.79% with
+  the assumed bump array, over the plan's 2.5% margin on VDD. The cases below
+  were measured on release 1.0.1 and not again. With the bump array moved: the
+  assumed position gave VDD 2.63% and VSS 1.85%, half a pitch in y 2.84% and in both 2.75%, but half a
   pitch in x reaches 3.12% on VSS, the worst corner offsets 3.68% (VDD) and
   3.59% (VSS), and one point a pad 4.22% and 3.13%. Every miss with pad points
   lies at the north-east corner, where no pad fits. One added pad of the rail
   at the corner brings those cases to 2.59%, so the feed is stated as a
   requirement on the quadrant (``doc/power.rst``, ``doc/integration.rst``,
-  section Power). The VDD figure at the assumed position is also over the 2.5%
-  that the plan keeps as margin.
-* Cell count: 118,613 synthesised cells against the 80,000 estimate.
+  section Power).
+* Cell count: 119,730 synthesised cells against the 80,000 estimate.
 * Two mutants over all modules that the attempts of the test plan did not catch
   (the reset acknowledgement timeout and the handshake's answer toggle) have no
   check that was seen to fail on them.
+* Weaknesses of the repairs: a command that a port register already offers when a
+  DONE frees its slot stays offered until accepted, as every offered command must,
+  so its tag can be given to another queue meanwhile (no test drives it); the last
+  index of a reissue range can reach decode without its reissue flag after a
+  refused read, and a DONE that frees its slot in the two cycles before the queue's
+  error takes effect could then let it take a new slot (not seen in any run); an
+  access behind a doorbell waits as long as the AR channel holds fetch, with
+  ``apb_pready`` low; the ``doorbell_order`` part reproduces the slow-clock case at
+  10 and 14 ns but not at 6 ns; in ``sustained`` the worst first beat comes 121
+  cycles after its AR, one over the Performance condition, because memory queues
+  bursts behind its one beat per cycle.
 * Weaknesses: the rtl check rests 4 of 80,658 compare points on random
   simulation; the route step's hold repair pads every path under 4 ps and added
   1,001 cells where no path missed; the seed-drawn fault passes were not judged
