@@ -43,6 +43,7 @@ Run                                         Stage         WNS     TNS         Ho
 `eco1-lanes2`_, slew buffer, partial        sign-off      +40.1   0           +8.0     not run   not run  not run
 `repair-lanes2`_, pin corridors, final      final         +32.9   0           +10.2    22        0        21,872
 `repair-lanes2`_, same layout, partial      sign-off      +35.3   0           +9.5     not run   not run  not run
+`repair-lanes2`_, clean checkout 1.1        sign-off      +35.3   0           +9.5     22        0        21,872
 ==========================================  ============  ======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst

@@ -91,3 +91,30 @@ Layout
 (118,613 in release 1.0.1), global route 22 tracks over its derated capacity
 (10 before), detailed routing with no marker, setup +32.9 ps in the flow's
 final report.
+
+Sign-off
+--------
+
+A partial run (``--only slack,electrical``) on this layout passed both, with
+setup +35.3 ps and hold +9.5 ps. A partial run with ``--record`` (bench, size,
+placement, slack, power, parasitics) then renewed 22 figures of
+``runs/signoff.csv``. The whole sign-off with the release bars in a clean
+checkout passed 28 checks and failed the record on the wire length alone:
+
+==============================  =============  =============
+Figure                          Release 1.0.1  Release 1.1
+==============================  =============  =============
+Setup, func SS (ps)             +40.8          +35.3
+Hold, func FF (ps)              +9.7           +9.5
+clk port skew (ps)              27.2           35.1
+Static drop VDD / VSS           2.63% / 1.85%  2.70% / 1.79%
+Power (mW)                      269.8          270.3
+Wire length (um)                1,663,230      1,699,191
+Synthesised cells               118,613        119,698
+Mutants, all / control          26/30, 18/20   26/30, 18/20
+==============================  =============  =============
+
+The record run left out the routing check, which alone gives the wire length
+and takes most of two hours, so that figure kept release 1.0.1's value and
+missed the 2% bar by 0.16 points. Not done: a record run with the routing
+check and a second release run.
