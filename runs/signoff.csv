@@ -25,7 +25,7 @@ urmia_cse,power_mw,270.332
 urmia_cse,setup_slack_ns,0.035329
 urmia_cse,synth_cells,119698
 urmia_cse,timed_endpoints,108503
-urmia_cse,wire_length_um,1.66323e+06
+urmia_cse,wire_length_um,1.69919e+06
 urmia_cse_eco1,bench_cycles,38012
 urmia_cse_eco1,bench_descriptors_per_cycle,2
 urmia_cse_eco1,bench_first_beat_latency_worst,119
