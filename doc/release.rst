@@ -61,9 +61,10 @@ goals. The record check failed on one of its 29 figures::
 
 Release 1.1 is therefore not signed off. The layout's wire length is 2.16%
 longer than release 1.0.1's, and the partial run that renewed the record
-before the release run left out the routing check, which gives that figure
-and takes most of two hours. A run with ``--record`` that includes the
-routing check, and then a release run, remain to be done.
+before the release run left out the routing check, which gives that figure.
+A routing-only run with ``--record`` on the same layout has since renewed it
+(1,699,191 um, 16 minutes). A second release run, about 100 minutes, remains to
+be done.
 
 The record that this run compares with was renewed before it by a partial run
 with ``--record`` on the same layout (bench, size, placement, slack, power and

@@ -77,8 +77,9 @@ Open
   off. In a clean checkout every own check passed, and the whole sign-off with
   the release bars passed 28 checks and failed the record on the wire length
   alone (1,699,191 um against 1,663,230 um recorded for release 1.0.1, 2.16%
-  over the 2% bar). A record run with the routing check and a release run
-  remain (``doc/release.rst``, ``runs/repair-lanes2.rst``).
+  over the 2% bar). That figure has since been renewed by a routing-only run
+  with ``--record``, and a second release run remains (``doc/release.rst``,
+  ``runs/repair-lanes2.rst``).
 * ECO 1 on the release 1.0.1 database is not released. Its scripts in
   ``eco/eco1`` run at commit 5972652 and are outside the build, since the RTL
   now holds interface revision 1 and the design is laid out anew

@@ -116,5 +116,6 @@ Mutants, all / control          26/30, 18/20   26/30, 18/20
 
 The record run left out the routing check, which alone gives the wire length
 and takes most of two hours, so that figure kept release 1.0.1's value and
-missed the 2% bar by 0.16 points. Not done: a record run with the routing
-check and a second release run.
+missed the 2% bar by 0.16 points. A routing-only run with ``--record`` then
+renewed it (1,699,191 um; the routing check took 16 minutes alone). Not done:
+a second release run.

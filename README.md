@@ -23,14 +23,15 @@ access that overtook a doorbell still inside the core, a restart-set member free
 DONE before its reissue, and lanes that lost cycles at two descriptors per cycle), and
 lays the design out anew. Release 1.1 (commit daa4f65) is **not signed off**: in a clean
 checkout with an empty build folder (commit 0a5bb10, brought to daa4f65 by the renewed
-sign-off record alone), the layout rebuilt to GDS, every own check passed, and the whole sign-off with the release bars ended `SIGNOFF FAIL
-urmia_cse: 28 passed; failed: record`. Every check of the design passed, routing, DRC,
-LVS, timing, IR and mutants included; the record check failed on one figure, the wire
-length (1,699,191 um against 1,663,230 um in `runs/signoff.csv`, 2.16% over the 2% bar),
-because the partial run that renewed the record could not renew that figure without the
-two-hour routing check (`doc/release.rst`). Every figure in the table comes from that
-run or from the bench and own checks of the same commit, unless the row names another
-run.
+sign-off record alone), the layout rebuilt to GDS, every own check passed, and the whole
+sign-off with the release bars ended `SIGNOFF FAIL urmia_cse: 28 passed; failed:
+record`. Every check of the design passed, routing, DRC, LVS, timing, IR and mutants
+included; the record check failed on one figure, the wire length (1,699,191 um against
+1,663,230 um then recorded, 2.16% over the 2% bar), because the partial run that
+renewed the record before it left out the routing check, which gives that figure; a
+routing-only run with `--record` has since renewed it, and a second release run remains
+(`doc/release.rst`). Every figure in the table comes from that run or from the bench and
+own checks of the same commit, unless the row names another run.
 
 Release 1.0.1 (commit 2d88625) was signed off with the release bars
 (`doc/release.rst`). ECO 1, which made interface revision 1 on its routed database, was
@@ -65,7 +66,7 @@ not released; its scripts stay in `eco/eco1` and run at commit 5972652.
 - A command that a port register already offers when a DONE frees its slot stays offered
   until accepted, so its tag can be given to another queue meanwhile; the interface
   note keeps every offered command stable, and no test drives it.
-- Release 1.1's sign-off record: a run with `--record` and the routing check must renew the wire length before a release run can pass.
+- Release 1.1 needs a second whole sign-off with the release bars: the wire length of the record has since been renewed by a routing-only run with `--record` (the commit after 36030da), and nothing else failed.
 
 The whole list, with closed items, is `doc/status.rst`; the runs are in `runs/`.
 
