@@ -118,7 +118,7 @@ foreach pair $pairs {
 # COUNTER STORE
 # Two pairs stacked in the top row east of the keep-out, their backs against
 # the middle prefetch column where the inner column leaves its top slot. The
-# pairs take the band's channel, so that both pin edges stand 2.2 to 2.9 um from
+# pairs take the band's channel, so that both pin edges stand 2.1 to 3.0 um from
 # an M5 strap pair, and both files move off the M5 tracks through their pins.
 # With 14 um channels the west pin edge lay 0.55 um from a strap pair, M5
 # tracks ran through both pin columns, and the router left about 1,100 markers

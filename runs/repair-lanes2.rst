@@ -81,8 +81,7 @@ The store now takes the north band's 15.68 um channel, both pin edges stand
 along each file's pin edge has no rows. The repaired netlist also grew the
 outline that the flow sized at 58% to 228.92 x 341.21 um, over the die limit,
 so the outline is now set to the derived 228.54 x 340.65 um. The memory script's
-comment gives 2.2 to 2.9 um, as computed before the outline was fixed; its own
-check of at least 2 um holds on the fixed outline.
+own check of at least 2 um holds on the fixed outline.
 
 Layout
 ------

@@ -95,19 +95,20 @@ $(WINDOW_BUILD)/good/obj/$(TB_TOP): $(WINDOW_BUILD)/urmia_cse_tb.sv $(WINDOW_BEN
 	  $(TB_DESIGN_FILES) $(WINDOW_BENCH_FILES) $< --Mdir $(dir $@) -o $(TB_TOP) > $(WINDOW_BUILD)/good/build.log 2>&1 \
 	  || (tail -40 $(WINDOW_BUILD)/good/build.log; exit 1)
 
+# The bench with the checkers and one RTL file replaced by its broken copy:
+# $(1) the file, $(2) the folder of the copy.
+window_broken_bench = $(SIM_VERILATOR) -j $(TB_THREADS) --top-module $(TB_TOP) -I$(TB_INCLUDE) \
+	  $(subst rtl/$(1),$(WINDOW_BUILD)/$(2)/$(1),$(TB_DESIGN_FILES)) $(WINDOW_BENCH_FILES) $< \
+	  --Mdir $(dir $@) -o $(TB_TOP) > $(WINDOW_BUILD)/$(2)/build.log 2>&1 \
+	  || (tail -40 $(WINDOW_BUILD)/$(2)/build.log; exit 1)
+
 $(WINDOW_BUILD)/bad/obj/$(TB_TOP): $(WINDOW_BUILD)/urmia_cse_tb.sv $(WINDOW_BUILD)/bad/cse_fault.sv $(WINDOW_BENCH_FILES) $(wildcard tb/*.svh) $(TB_DESIGN_FILES)
 	mkdir -p $(dir $@)
-	$(SIM_VERILATOR) -j $(TB_THREADS) --top-module $(TB_TOP) -I$(TB_INCLUDE) \
-	  $(subst rtl/cse_fault.sv,$(WINDOW_BUILD)/bad/cse_fault.sv,$(TB_DESIGN_FILES)) $(WINDOW_BENCH_FILES) $< \
-	  --Mdir $(dir $@) -o $(TB_TOP) > $(WINDOW_BUILD)/bad/build.log 2>&1 \
-	  || (tail -40 $(WINDOW_BUILD)/bad/build.log; exit 1)
+	$(call window_broken_bench,cse_fault.sv,bad)
 
 $(WINDOW_BUILD)/mark_bad/obj/$(TB_TOP): $(WINDOW_BUILD)/urmia_cse_tb.sv $(WINDOW_BUILD)/mark_bad/cse_lane.sv $(WINDOW_BENCH_FILES) $(wildcard tb/*.svh) $(TB_DESIGN_FILES)
 	mkdir -p $(dir $@)
-	$(SIM_VERILATOR) -j $(TB_THREADS) --top-module $(TB_TOP) -I$(TB_INCLUDE) \
-	  $(subst rtl/cse_lane.sv,$(WINDOW_BUILD)/mark_bad/cse_lane.sv,$(TB_DESIGN_FILES)) $(WINDOW_BENCH_FILES) $< \
-	  --Mdir $(dir $@) -o $(TB_TOP) > $(WINDOW_BUILD)/mark_bad/build.log 2>&1 \
-	  || (tail -40 $(WINDOW_BUILD)/mark_bad/build.log; exit 1)
+	$(call window_broken_bench,cse_lane.sv,mark_bad)
 
 # Every run of the run list must pass with the checkers in place.
 window-check: $(WINDOW_BUILD)/good/obj/$(TB_TOP)
