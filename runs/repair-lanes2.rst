@@ -68,6 +68,12 @@ west file (x = 156.30 um), which the release had routed clean. That edge stood
 and the file's tied and buffered write inputs (193 tie cells, 149 hold and 142
 repair buffers in a 4.5 um strip) stood against it.
 
+The router's report of the first layout::
+
+    Violations left: 535 Metal Spacing on M4, 178 Lef58SpacingEndOfLine on M4, 172 Lef58EolKeepOut on M4, 132 Short on M4, 90 Corner Spacing on M4, 3 Open, 2 DeadEnd, 1 Cut Spacing on V4.
+      20 at ( 156.30 181.49 ) - ( 156.32 182.81 ): pins or wires hemmed in by obstructions or supply wires
+    [WARNING DRT-9910] 1115 violations are left after 4 rounds; this layout does not close.
+
 ========================================  =======================  ==========
 Counter store                             Markers after the route  Where
 ========================================  =======================  ==========
@@ -99,6 +105,16 @@ setup +35.3 ps and hold +9.5 ps. A partial run with ``--record`` (bench, size,
 placement, slack, power, parasitics) then renewed 22 figures of
 ``runs/signoff.csv``. The whole sign-off with the release bars in a clean
 checkout passed 28 checks and failed the record on the wire length alone:
+
+From the clean-checkout sign-off log::
+
+    PASS  routing      6 of 6 items passed, 5974 s
+    PASS  drc          3 of 3 items passed, 2453 s
+    PASS  lvs          7 of 7 items passed, 858 s
+    PASS  slack        36 of 36 items passed, 1235 s
+    FAIL  record       28 of 29 items passed, 0 s
+            fail wire_length_um: 1.6992e+06, recorded as 1.6632e+06 (within 3.33e+04)
+    SIGNOFF FAIL urmia_cse (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ==============================  =============  =============
 Figure                          Release 1.0.1  Release 1.1

@@ -53,6 +53,19 @@ not released; its scripts stay in `eco/eco1` and run at commit 5972652.
 | Cells | about 80,000 | 119,730 synthesised | `runs/repair-lanes2.rst` |
 | Sign-off | SIGNOFF PASS and every own check passing | SIGNOFF FAIL, 28 checks passed with the release bars, lock included; failed: record (wire length 2.16% over the record); every own check passing | `doc/release.rst`, release 1.1 |
 
+## Closed in release 1.1
+
+- Register accesses keep APB order behind doorbells still inside the core, a restart-set
+  member freed by a DONE before its reissue is skipped, and two lanes sustain 2.000
+  commands per cycle; each has a bench part that failed on commit 39b0699 and passes
+  (`runs/repair-lanes2.rst`).
+- The interface note and integration notes state the fifteen rules that were false or
+  missing.
+- The reissue mark's mutants are all caught (`make mark-mutants`), and the lookup-only
+  mark is checked equal to the design in every `make window-check` run.
+- The counter store's pin edges route with no marker, and the die is fixed at its
+  derived outline.
+
 ## Open items
 
 - Global route ends 22 tracks over its derated capacity (10 on release 1.0.1; four
