@@ -394,6 +394,12 @@ must then hold the report.
 * A report that names a slot that is free when the report is taken, or comes on the
   wrong port, is dropped and sets ``PROTOCOL_ERROR[0]``. A report of kind 0 is dropped and sets ``PROTOCOL_ERROR[2]``.
 
+A report acts three cycles after it is taken at the pin, or four when its port took a
+FAULT in the cycle before, since it then waits in the port register while the FAULT
+is in the station (longer while that FAULT waits for its turn). A DONE frees its slot as it acts. A reissued command that reaches
+the port register before then is offered with its mark and the freed tag, and a later
+one is skipped.
+
 The dispatcher must keep these rules: a queue's commands complete in ring order, no
 report for a queue follows its FAULT until the queue's new epoch has been issued, and
 a command with the new epoch is accepted.
@@ -420,11 +426,12 @@ usual. On a failed response the epoch is
 toggled, the set's slots are freed and the queue enters error (code 3). ``C`` is not
 raised for the freed commands, and no DONE for them is expected.
 
-A FAULT acts three cycles after it is taken at the pin (port register, station,
-event), or later while another port's FAULT acts, since one FAULT acts per cycle.
-``prog_ready`` of the port is 1 in the cycle after it takes a FAULT and 0 in the three
-cycles after that, or longer while another port's FAULT acts. The timing of a fault
-from cycle ``t`` on:
+A FAULT taken at the pin in cycle ``c`` acts in ``c + 3`` (port register, station,
+event), and a FAULT taken in ``c + 1`` on the same port acts in ``c + 5``. Either acts
+later while another port's FAULT acts, since one FAULT acts per cycle.
+``prog_ready`` of the port is 1 in ``c + 1`` and 0 from ``c + 2`` to ``c + 4``, or to
+``c + 6`` after the second FAULT, and longer while another port's FAULT acts. The
+timing of a fault from cycle ``t`` on:
 
 * a slot may still be allocated to the queue in cycle ``t``;
 * from ``t + 1`` no slot is allocated to it, and the restart select may read the slot
