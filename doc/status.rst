@@ -107,14 +107,15 @@ Open
   at the corner brings those cases to 2.59%, so the feed is stated as a
   requirement on the quadrant (``doc/power.rst``, ``doc/integration.rst``,
   section Power).
-* Cell count: 119,730 synthesised cells against the 80,000 estimate (121,166 for
-  the RTL of commit 074b710).
-* The RTL of commit 074b710 (reissue flags selected by the grant, memory shared
-  between lanes by descriptors held) has a flow layout and the own checks
-  window-check, mark-mutants, restart-select-proof, latency, targets, clock-report,
-  equiv-final and scan-flush, but no whole sign-off. No bench part was seen to fail
-  before its repairs and pass after: ``sustained`` passes at seeds 1 to 8 on both,
-  and no part yet drives a freed last member after a refused read. First beats
+* Cell count: 119,730 synthesised cells against the 80,000 estimate.
+* Fetch shares memory between the lanes by queue turns, and bursts cut at ring ends
+  can leave one lane short at one beat a cycle. Commit 074b710 shared it by
+  descriptors held and selected the lane's reissue flags by the grant; its flow
+  layout and the own checks window-check, mark-mutants, restart-select-proof,
+  latency, targets, clock-report, equiv-final and scan-flush passed, but sign-off's
+  mutant check caught 24 of 30 (at least 85%), with a survivor in the share logic,
+  so commit 256e45a took the repair out. ``sustained`` passes at seeds 1 to 8 with
+  and without it, so no bench part in the tree shows the lane defect. First beats
   spread from 60 to 120 cycles were not measured, and the Performance condition
   still states 120 cycles.
 * Two mutants over all modules that the attempts of the test plan did not catch
@@ -123,9 +124,10 @@ Open
 * Weaknesses of the repairs: a command that a port register already offers when a
   DONE frees its slot stays offered until accepted, as every offered command must,
   so its tag can be given to another queue meanwhile (no test drives it); the last
-  index of a reissue range reached decode without its reissue flag after a refused
-  read, so a member freed by a DONE could take a new slot (repaired in the RTL of
-  commit 074b710, with no bench part yet that shows it); an
+  index of a reissue range reaches decode without its reissue flag after a refused
+  read, so a member freed by a DONE can take a new slot (a bench part not yet in the
+  tree fails on it; the repair of commit 074b710 passed that part and was taken out
+  again by commit 256e45a, see below); an
   access behind a doorbell waits as long as the AR channel holds fetch, with
   ``apb_pready`` low; the ``doorbell_order`` part reproduces the slow-clock case at
   10 and 14 ns but not at 6 ns; in ``sustained`` the worst first beat comes 121

@@ -17,22 +17,22 @@ the wide buses' stations in orange. The full layout picture is
 
 ## Status
 
-The RTL at commit 074b710 repairs two defects that release 1.1 left open: a refused
-read of the last index of a reissue range lost its reissue flag, so a member whose
-slot a DONE had freed could be offered with a new slot, and fetch shared memory
-between the lanes by queue turns, so the lane that fell behind at ring ends ran out
-of descriptors at one beat a cycle. **This RTL is not signed off, and no bench part
-was seen to fail before the repairs and pass after them**: the bench's `sustained`
-part passes at seeds 1 to 8 on the RTL before and after the change, and the test of a
-freed last member is not yet in the bench. Its layout was built by the flow at eight
-threads (121,166 synthesised cells, setup +43.96 ps in the flow's final report, no
-hold violation, 0 router markers, global route 42 tracks over its derated capacity),
-and these own checks passed on it: window-check, mark-mutants, restart-select-proof,
-latency, targets, clock-report, equiv-final and scan-flush. The whole sign-off was
-not run on it.
+The RTL is that of release 1.1 (commit daa4f65). Two of its repairs left cases open:
+a refused read of the last index of a reissue range loses its reissue flag, so a
+member whose slot a DONE has freed can be offered with a new slot, and fetch shares
+memory between the lanes by queue turns, so the lane that falls behind at ring ends
+can run out of descriptors at one beat a cycle. Commit 074b710 repaired both in the
+RTL (reissue flags selected by the grant, memory shared by descriptors held), and
+commit 256e45a took the repair back out, because sign-off's mutant check fell to 24
+of 30 caught (80%, at least 85) in a clean-clone CI run, with a survivor in the new
+share logic. On 074b710 the flow layout had 121,166 cells, setup +43.96 ps in the
+flow's final report, no hold violation and 0 router markers, and the own checks
+window-check, mark-mutants, restart-select-proof, latency, targets, clock-report,
+equiv-final and scan-flush passed. A bench part for a freed last member after a
+refused read, not yet in the tree, failed on commit 911882f and passed 137 trials
+on 074b710.
 
-The table gives the figures of release 1.1 (commit daa4f65), whose netlist differs
-from the present one in the lane and fetch only. Release 1.1 was not signed off: its
+The table gives the figures of release 1.1. Release 1.1 was not signed off: its
 whole sign-off with the release bars ended `SIGNOFF FAIL urmia_cse: 28 passed;
 failed: record` on the wire length alone, which a routing-only run with `--record`
 has since renewed (`doc/release.rst`). Release 1.0.1 (commit 2d88625) was signed off
@@ -60,7 +60,7 @@ with the release bars. ECO 1 stays in `eco/eco1` and runs at commit 5972652.
   member freed by a DONE before its reissue is skipped, and two lanes sustain 2.000
   commands per cycle, each in the cases of its bench part, which failed on commit
   39b0699 and passes (`runs/repair-lanes2.rst`). The second and third repairs left
-  cases open, which the RTL of commit 074b710 addresses (Open items).
+  cases open (Status).
 - The interface note and integration notes state the fifteen rules that were false or
   missing.
 - The reissue mark's mutants are all caught (`make mark-mutants`), and the lookup-only
@@ -70,25 +70,23 @@ with the release bars. ECO 1 stays in `eco/eco1` and runs at commit 5972652.
 
 ## Open items
 
-- Global route ends 22 tracks over its derated capacity on release 1.1 and 42 on the
-  present RTL's flow run (10 on release 1.0.1; four
+- Global route ends 22 tracks over its derated capacity (10 on release 1.0.1; four
   attempts on the earlier netlist, the best at 2 tracks not kept); detailed routing has
   no marker.
 - Twelve queues in lockstep reach 1.993 descriptors per cycle, not 2.0 (review
   finding R1).
 - IR drop with the bump array moved (up to 3.68% unless a pad of each rail feeds the
   north-east corner) was measured on release 1.0.1 and not again on this layout.
-- Cell count 119,730 against the 80,000 estimate (121,166 for the present RTL).
+- Cell count 119,730 against the 80,000 estimate.
 - A command that a port register already offers when a DONE frees its slot stays offered
   until accepted, so its tag can be given to another queue meanwhile; the interface
   note keeps every offered command stable, and no test drives it.
-- The RTL of commit 074b710 has no whole sign-off. The bench has no part that
-  fails on the defects that it repairs (a freed last member of a restart set taken
-  as new after a refused read; two lanes short of 2.000 at first beats of 100 cycles
-  over several seeds, and at first beats spread from 60 to 120 cycles). The spread
-  case was not measured, and the Performance condition still states 120 cycles,
-  although 128 reorder entries held from the AR to the in-order drain may not keep
-  one beat a cycle on the way there.
+- The two open cases above, with the repair of commit 074b710 held back until a
+  test catches its surviving mutant. The bench has no part in the tree that fails
+  on them: `sustained` passes at seeds 1 to 8 on the RTL with and without the
+  repair. First beats spread from 60 to 120 cycles were not measured, and the
+  Performance condition still states 120 cycles, although 128 reorder entries held
+  from the AR to the in-order drain may not keep one beat a cycle on the way there.
 
 The whole list, with closed items, is `doc/status.rst`; the runs are in `runs/`.
 
