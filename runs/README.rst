@@ -47,6 +47,7 @@ Run                                      Stage         WNS      TNS         Hold
 `repair-lanes2`_, pin corridors, final   final         +32.9    0           +10.2    22        0        21,872
 `repair-lanes2`_, same layout, partial   sign-off      +35.3    0           +9.5     not run   not run  not run
 `repair-lanes2`_, clean checkout 1.1     sign-off      +35.3    0           +9.5     22        0        21,872
+`repair-lanes3`_, 074b710, final        final         +43.96   0           +12.06   42        0        22,088
 =======================================  ============  =======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
@@ -70,3 +71,4 @@ Run                                      Stage         WNS      TNS         Hold
 .. _shift-lanes2: shift-lanes2.rst
 .. _eco1-lanes2: eco1-lanes2.rst
 .. _repair-lanes2: repair-lanes2.rst
+.. _repair-lanes3: repair-lanes3.rst
