@@ -108,16 +108,13 @@ Open
   requirement on the quadrant (``doc/power.rst``, ``doc/integration.rst``,
   section Power).
 * Cell count: 119,730 synthesised cells against the 80,000 estimate.
-* Fetch shares memory between the lanes by queue turns, and bursts cut at ring ends
-  can leave one lane short at one beat a cycle. Commit 074b710 shared it by
-  descriptors held and selected the lane's reissue flags by the grant; its flow
-  layout and the own checks window-check, mark-mutants, restart-select-proof,
-  latency, targets, clock-report, equiv-final and scan-flush passed, but sign-off's
-  mutant check caught 24 of 30 (at least 85%), with a survivor in the share logic,
-  so commit 256e45a took the repair out. ``sustained`` passes at seeds 1 to 8 with
-  and without it, so no bench part in the tree shows the lane defect. First beats
-  spread from 60 to 120 cycles were not measured, and the Performance condition
-  still states 120 cycles.
+* A freed last member of a restart set takes a new slot after a refused read
+  (``freed_last``: 3, 8 and 7 of 197 trials fail at seeds 1 to 3), and first beats
+  spread from 60 to 120 cycles give 1.99997 descriptors per cycle at two seeds of
+  three (``sustained_spread``), while the Performance condition states 120 cycles.
+  Both parts fail on this RTL and are kept on branch bench-repairs, off the test
+  command; the reverted
+  repair is recorded in ``runs/repair-lanes3.rst``.
 * Two mutants over all modules that the attempts of the test plan did not catch
   (the reset acknowledgement timeout and the handshake's answer toggle) have no
   check that was seen to fail on them.
@@ -125,9 +122,7 @@ Open
   DONE frees its slot stays offered until accepted, as every offered command must,
   so its tag can be given to another queue meanwhile (no test drives it); the last
   index of a reissue range reaches decode without its reissue flag after a refused
-  read, so a member freed by a DONE can take a new slot (a bench part not yet in the
-  tree fails on it; the repair of commit 074b710 passed that part and was taken out
-  again by commit 256e45a, see below); an
+  read, so a member freed by a DONE can take a new slot (see below); an
   access behind a doorbell waits as long as the AR channel holds fetch, with
   ``apb_pready`` low; the ``doorbell_order`` part reproduces the slow-clock case at
   10 and 14 ns but not at 6 ns; in ``sustained`` the worst first beat comes 121

@@ -17,20 +17,12 @@ the wide buses' stations in orange. The full layout picture is
 
 ## Status
 
-The RTL is that of release 1.1 (commit daa4f65). Two of its repairs left cases open:
+The RTL is that of release 1.1 (commit daa4f65). Two cases of its repairs are open:
 a refused read of the last index of a reissue range loses its reissue flag, so a
-member whose slot a DONE has freed can be offered with a new slot, and fetch shares
-memory between the lanes by queue turns, so the lane that falls behind at ring ends
-can run out of descriptors at one beat a cycle. Commit 074b710 repaired both in the
-RTL (reissue flags selected by the grant, memory shared by descriptors held), and
-commit 256e45a took the repair back out, because sign-off's mutant check fell to 24
-of 30 caught (80%, at least 85) in a clean-clone CI run, with a survivor in the new
-share logic. On 074b710 the flow layout had 121,166 cells, setup +43.96 ps in the
-flow's final report, no hold violation and 0 router markers, and the own checks
-window-check, mark-mutants, restart-select-proof, latency, targets, clock-report,
-equiv-final and scan-flush passed. A bench part for a freed last member after a
-refused read, not yet in the tree, failed on commit 911882f and passed 137 trials
-on 074b710.
+member whose slot a DONE has freed can take a new slot, and with first beats spread
+from 60 to 120 cycles the lanes miss up to 3 cycles in 30,000. A repair of the first,
+with a lane share in fetch (commit 074b710), was reverted because sign-off's mutant
+check failed on it, and it did not close the second (`runs/repair-lanes3.rst`).
 
 The table gives the figures of release 1.1. Release 1.1 was not signed off: its
 whole sign-off with the release bars ended `SIGNOFF FAIL urmia_cse: 28 passed;
@@ -81,12 +73,10 @@ with the release bars. ECO 1 stays in `eco/eco1` and runs at commit 5972652.
 - A command that a port register already offers when a DONE frees its slot stays offered
   until accepted, so its tag can be given to another queue meanwhile; the interface
   note keeps every offered command stable, and no test drives it.
-- The two open cases above, with the repair of commit 074b710 held back until a
-  test catches its surviving mutant. The bench has no part in the tree that fails
-  on them: `sustained` passes at seeds 1 to 8 on the RTL with and without the
-  repair. First beats spread from 60 to 120 cycles were not measured, and the
-  Performance condition still states 120 cycles, although 128 reorder entries held
-  from the AR to the in-order drain may not keep one beat a cycle on the way there.
+- The two open cases above (rows `bench:freed_last` and `bench:sustained_spread` in
+  `signoff/pending`); their bench parts fail on this RTL and are kept on branch
+  bench-repairs, off the test command. The Performance condition still states first beats within 120
+  cycles, where the spread case loses up to 3 lane-cycles in 30,000.
 
 The whole list, with closed items, is `doc/status.rst`; the runs are in `runs/`.
 
