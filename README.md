@@ -85,9 +85,10 @@ The whole list, with closed items, is `doc/status.rst`; the runs are in `runs/`.
 The test command is `make ci`, which `.ci/run` calls: fourteen steps, one make call
 each, from sign-off's lock, design, bench and mutant groups through the flow at full
 size to GDS and the own checks on the final database, each own check failing on its
-bad inputs. From a clean clone of commit 6b3f1e6 with an empty home folder it passed
-all fourteen steps in 29 minutes at eight threads, and rebuilt the layout with the
-release run's DEF checksum (87a292e8). `make signoff` rebuilds the layout to GDS, runs every own check
+bad inputs. From a clean clone of commit 5ab87ce (the code of the later commits is
+the same) with an empty home folder it passed all fourteen steps in 35 minutes at
+eight threads, and rebuilt the layout with the release run's DEF checksum
+(87a292e8). `make signoff` rebuilds the layout to GDS, runs every own check
 and the whole sign-off, and fails at the end with the list of what failed.
 
 | Target | What it does |
