@@ -63,6 +63,14 @@ posted descriptors and room. A queue that still has an operation between its pic
 the write-back of its indices keeps its turn, and the pick waits for it, so a queue
 never loses a whole round to its own previous burst.
 
+The lanes share memory by what they hold. When the active queues of one lane hold
+more than 32 descriptors more than another lane's, counted as fetched and not yet
+completed, the first lane sits out the pick while the other has an eligible queue.
+Turns alone let the shares drift where bursts are cut short at ring ends, and at one
+beat a cycle the lane that fell behind never caught up. With a margin of four bursts
+the lockstep figures are those of turns alone; with two they fell (1.827 to 1.788 for
+eight queues).
+
 Drain
 ~~~~~
 
@@ -181,7 +189,11 @@ the interface note gives.
   cycle after the event.
 * The lane's pick registers a cycle ahead whether a queue may read one or two more,
   and sees activity and the freeze a cycle late for reads only; decode drops a read
-  that this lets through. A rewind and a queue start enter the lane through
+  that this lets through. The reissue flags are registered for both outcomes of the
+  read that is out and the grant selects, so a refused read made again keeps its
+  flag.
+* Fetch adds up each lane's descriptors in flight over two cycles, eight queues a
+  group in the first. A rewind and a queue start enter the lane through
   registers, and a slot taken at decode is booked two cycles later.
 * ``FREE_SLOTS`` is added up over two cycles, and the register block takes one more
   cycle to look up a queue's state.
