@@ -63,17 +63,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lockstep",
+      "+test=lockstep+lane_share",
       "+test=single_queue+sustained",
       "+test=faults",
-      "+test=half_beat+freed_reissue",
+      "+test=half_beat+freed_reissue+freed_last",
       "+test=resets",
       "+test=reenable",
-      "+test=rings",
+      "+test=rings+page_ends",
       "+test=errors+doorbell_order",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random+sustained_spread +seed=1",
+      "+test=random+sustained+sustained_spread +seed=2",
+      "+test=random+sustained+sustained_spread +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -147,9 +147,12 @@ Sign-off runs each line below once, with ``+period_ns=0.9`` added. ``clk``
 toggles at ``period_ns`` and ``pclk`` at 10 ns from an odd picosecond, so the
 two clocks never share an edge. Sign-off allows twelve runs, so a run may chain
 parts with ``+``. Each later part starts after a core reset, with the link
-partners' settings as at power-up. ``doorbell_order``, ``freed_reissue`` and
-``sustained`` run as second parts behind ``errors``, ``half_beat`` and
-``single_queue``, and each also runs alone as ``+test=NAME``.
+partners' settings as at power-up. ``doorbell_order``, ``freed_reissue``,
+``sustained``, ``lane_share`` and ``page_ends`` run as second parts behind
+``errors``, ``half_beat``, ``single_queue``, ``lockstep`` and ``rings``,
+``freed_last`` as the third part behind ``half_beat+freed_reissue``, and
+``sustained_spread`` (and ``sustained`` again, at seeds 2 and 3) behind ``random``.
+Each also runs alone as ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +187,7 @@ partners' settings as at power-up. ``doorbell_order``, ``freed_reissue`` and
      - Queue 5 alone with a ring of 1,024, first-beat latency 120 cycles,
        DONE 18 cycles after acceptance
      - Prints ``single_queue_descriptors_per_cycle``, to compare with the
-       specification's 0.21
+       derivation's 32 / 153 = 0.21 at this latency
      - Performance, R3
    * - ``+test=faults``
      - Fifteen scenarios in turn. A fault among the first commands after
@@ -315,10 +318,50 @@ partners' settings as at power-up. ``doorbell_order``, ``freed_reissue`` and
        slots at the end
      - Progress ports (DONE out of order), Errors, Enable and disable, Faults
        and restart, Interface revision 1
+   * - ``+test=half_beat+freed_reissue+freed_last``, the third part
+     - Queue 0, ring of 64, holds a restart set of 2 to 8 slow commands; the
+       fourth, or the last but one in a smaller set, faults. Sixteen queues of
+       lane 1 are kept full, so that lane 0's reads of the prefetch buffer are
+       refused now and then. A DONE for the last member, not the oldest,
+       reaches the pin 0 to 40 cycles (steps of 4) after the page response;
+       the port stalls in two trials of three, and descriptors land behind
+       the set in three of four. Trials with the port held once it takes the
+       first reissued command follow.
+     - The queue enters error 2, and the freed member is skipped and takes no
+       new slot, unless its reissue reached the port register before the
+       DONE acted, in which case it keeps its mark and the freed tag
+     - Faults and restart, Errors, Progress ports
+   * - ``+test=lockstep+lane_share``, the second part
+     - Both ports stall. Three queues of lane 1 take 32 descriptors each
+       (96 held). While ``axi_arready`` is high in 3% of cycles, four more
+       queues of lane 1 and then eight of lane 0 are rung for 32 each.
+     - Once a register read shows that fetch has taken every doorbell, and
+       four ARs later, no AR of a lane comes while it holds more than 64
+       descriptors more than the other lane (read or asked for and not
+       completed; the margin of 32, three bursts in fetch's stages and one
+       more) and five or more of the other lane's queues want a fetch. Prints
+       ``lane_share_reads_checked``
+     - Performance (lane share of memory)
+   * - ``+test=rings+page_ends``, the second part
+     - Every queue, with a ring of 256 (two pages), is rung for 126 and, once
+       it has read up to beat 62, for 8 more, so that a burst starts on the
+       last beat of its first 4 KB page.
+     - The port rule on 4 KB pages, every command once and in order
+     - AR bursts (4 KB pages)
+   * - ``+test=random+sustained_spread +seed=1``, and with ``sustained``
+       between at seeds 2 and 3
+     - As ``sustained`` below, with each read's first-beat latency drawn from
+       60 to 110 cycles; memory sends first beats earliest deadline first, so
+       each reaches the port within 110 cycles of its AR. ``sustained`` runs
+       at seeds 2 and 3 as well.
+     - As ``sustained``; prints ``sustained_spread_descriptors_per_cycle``
+       and ``sustained_spread_first_beat_latency_worst``
+     - Performance
    * - ``+test=single_queue+sustained``, the second part
      - 64 queues with rings of 512. Even doorbells of 46 to 64 descriptors go
        to the queue with the most room as fast as the APB takes them. Memory
-       returns one beat per cycle with a first-beat latency of 100 cycles, and
+       returns one beat per cycle with a first-beat latency of 100 cycles, each
+       first beat at the port within 120 cycles of its AR, and
        the dispatcher takes a command every cycle and reports DONE 16 cycles
        later, without PROGRESS.
      - Prints ``sustained_descriptors_per_cycle`` over 30,000 cycles after
@@ -425,13 +468,20 @@ Figures
    * - ``sustained_first_beat_latency_worst``
      - sustained
      - As ``first_beat_latency_worst``, for the sustained window
+   * - ``sustained_spread_descriptors_per_cycle``,
+       ``sustained_spread_first_beat_latency_worst``
+     - sustained_spread
+     - As the two above, with first beats spread from 60 to 110 cycles
+   * - ``lane_share_reads_checked``
+     - lane_share
+     - ARs judged by the lane-share check
    * - ``cycles``
      - every run
      - ``clk`` cycles simulated
 
-The bench fails a run on a figure only in ``sustained``, where a lane that
-misses a cycle of the window fails it, and it prints the figure before that
-check. The throughput goal is judged by sign-off, and the other figures are
+The bench fails a run on a figure only in ``sustained`` and
+``sustained_spread``, where a lane that misses a cycle of the window fails it, and
+it prints the figure before that check. The throughput goal is judged by sign-off, and the other figures are
 compared with the specification in the run records, so that a throughput
 shortfall never hides a functional result.
 
@@ -713,6 +763,13 @@ this bench. Each checks a rule of the specification, not a detail of the RTL.
   hand-picked queues stay as the first pass. ``resets`` draws the unlisted
   address of the APB reset in test mode from the seed (0x204 with the
   default seed).
+* ``page_ends``: a burst from the last beat of a 4 KB page on every queue, for
+  a survivor that inverted a bit of one queue's ring base as fetch's 4 KB cut
+  reads it. The port rule on 4 KB pages then fails the run.
+* ``lane_share``: both lanes wanting fetches while one holds far more, for a
+  survivor that inverted a bit of one lane's sum in the lane share. The share
+  is a rule of the microarchitecture (Fetch), the one exception to the rule
+  above, and the run judges it from the ports.
 
 Sign-off's bench check gives 19.0 s of simulation for the twelve runs, inside
 the 40 s that it allows (``--only bench`` on this bench, 16 of 16 items
@@ -905,9 +962,13 @@ below.
   Only the command that a port register offers stays, so ``freed_reissue``
   frees members behind it.
 * In ``sustained`` memory queues bursts that arrive together behind its one
-  beat per cycle, so a first beat can come later than the 100 cycles set. The
-  run prints the worst first-beat latency of its window, and we take the
-  Performance condition of 120 cycles as met by the 100 cycles set.
+  beat per cycle, so a first beat can come later than the 100 cycles set, up to
+  120 cycles at the port. The run prints the worst first-beat latency of its
+  window. ``sustained_spread`` keeps each first beat within the Performance
+  condition's 110 cycles as seen at the port.
+* The lane share is a rule of the microarchitecture (Fetch), not of the
+  interface. ``lane_share`` judges it from the ports with the allowances that its
+  row states, since fetch counts a burst when it picks it.
 * Writes to read-only registers are not driven.
 * PASID and ring base read back as unknown until written, so reads of them
   are judged only once written.
