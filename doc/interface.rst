@@ -494,16 +494,19 @@ read from the prefetch buffer (5 and 7 as built). As built, an R beat reaches
 At L = 2 the engine issues two commands per cycle, one on each port, under these
 conditions:
 
-* memory returns one beat per cycle, and the first beat of each read at most 120
+* memory returns one beat per cycle, and the first beat of each read at most 110
   cycles after its AR is taken, as seen at the port;
 * the dispatcher accepts a command in every cycle and reports its DONE at most 18
   cycles after accepting it;
 * at least six queues of each lane are busy, and doorbells post at least 45
   descriptors on average, an even number each.
 
-A prefetch slot is held from the read request to DONE, about 120 + 15 + 18 = 153
-cycles at these limits, so one queue alone reaches about 32 / 153 = 0.21 descriptors
-per cycle, and ten busy queues are needed for two per cycle. An in-flight slot is held
+A prefetch slot is held from the read request to DONE, about 110 + 15 + 18 = 143
+cycles at these limits, so one queue alone reaches about 32 / 143 = 0.22 descriptors
+per cycle, and nine busy queues are needed for two per cycle. A reorder entry is held
+from the AR to the drain of its beat in request order, at most the first-beat latency
+and 7 cycles, and a burst waits for four free entries, so the 128 entries keep one
+beat a cycle on the way with first beats of up to about 118 cycles. An in-flight slot is held
 from the lane's pick stage to DONE, about 30 cycles, so 64 slots carry two per cycle.
 
 Requests that meet

@@ -167,16 +167,23 @@ At two lanes every lane must issue one command in every cycle. The conditions un
 which it holds are given in the interface note (section Performance). They follow
 from these holding times:
 
-* A prefetch slot is held from the read request to DONE: 120 cycles of memory
+* A prefetch slot is held from the read request to DONE: 110 cycles of memory
   latency, 15 from the R beat to the command port and up to 18 for the dispatcher,
-  about 153 cycles. A queue's 32 slots then carry 0.21 descriptors per
-  cycle, so two per cycle needs ten busy queues. We state six per lane, which leaves
-  20% of margin.
+  about 143 cycles. A queue's 32 slots then carry 0.22 descriptors per
+  cycle, so two per cycle needs nine busy queues. We state six per lane, which leaves
+  a third of margin.
 * An in-flight slot is held from the lane's pick stage to DONE, about 30 cycles, so
   64 slots carry 2.1 per cycle.
 * A queue has at most 8 commands in flight, so one queue alone is limited to about
-  0.21 per cycle by its prefetch slots at the full latencies.
-* 128 reorder entries cover 120 cycles of memory latency at one beat per cycle.
+  0.22 per cycle by its prefetch slots at the full latencies.
+* A reorder entry is held from the AR until its beat leaves the reorder buffer in
+  request order: the first-beat latency, and about 7 cycles for the R register, the
+  entry's write, the in-order drain and the free count's update. A burst waits for
+  four free entries. With first beats of up to L cycles, one beat a cycle therefore
+  needs about L + 10 entries, and 128 entries cover L up to about 118. We state 110
+  cycles. With first beats spread from 60 to 120 cycles the lanes lost cycles at two
+  seeds of three, and with first beats spread from 60 to 110 at none (run record of
+  the lane share).
 * Each beat carries two descriptors, so memory sustains exactly two per cycle, and
   half-used beats (odd doorbells) cost throughput. Doorbells of at least 45
   descriptors make them rare.
