@@ -79,7 +79,7 @@ $(STAMPS)/pins.stamp: FORCE
 	$(call write_stamp,$(FLOW_MAKE_DIR)/pins.tcl)
 
 $(STAMPS)/stations.stamp: FORCE
-	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,stations.tcl stations_release.tcl gate_enables.tcl))
+	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,stations.tcl stations_release.tcl gate_enables.tcl port_buffers.tcl))
 
 $(STAMPS)/report.stamp: FORCE
 	$(call write_stamp,$(FLOW_MAKE_DIR)/report_place.tcl $(FUNCTIONAL_SDC))

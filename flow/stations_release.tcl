@@ -11,3 +11,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Stations released: $released"
 
 source [file join [file dirname [info script]] gate_enables.tcl]
+
+source [file join [file dirname [info script]] port_buffers.tcl]
