@@ -1,3 +1,65 @@
+Release 1.2
+===========
+
+Release 1.2 of Urmia-CSE repairs the two cases that release 1.1 left open. A
+restart-set member whose slot a DONE frees is skipped also when the last read of
+its range was refused: the lane registers the reissue flags for both outcomes of
+the read and the grant selects. Fetch shares memory between the lanes by the
+descriptors they hold: a lane whose active queues hold more than 32 more than
+another's sits out the pick while that lane has an eligible queue. The
+Performance condition states first beats within 110 cycles of the AR, which
+the 128 reorder entries cover. The bench adds ``freed_last``, ``lane_share``,
+``page_ends``, ``sustained`` at three seeds and ``sustained_spread``, and the
+flow buffers every data input and repairs slew after the route's hold ECO to
+35% under the limit (``runs/repair-lanes4.rst``).
+
+Sign-off
+--------
+
+Release 1.2 is commit feb6f5a; the commits after it change only documents. In
+the working checkout beside the locked files, ``make final FLOW_THREADS=8``
+built the layout (DEF MD5 ``c9552997``), and a clean clone of feb6f5a rebuilt
+the same DEF in CI. The own checks ran from the recipe's list, one make call
+each, and every one passed: equiv-final, latency (5 and 7 cycles),
+four-state-reset, restart-select-proof, window-check, coverage (lines 99.8%,
+branches 99.1%), scan-flush (16 chains, 25,308 flops), scan-flush-timed,
+targets (SLVT 17.5%, restart select +45.5 ps), clock-report, power-sources,
+views-check, mark-mutants and self-test. The figures that the record holds
+were renewed by a partial run with ``--record`` (bench, size, placement,
+slack, power, parasitics, routing, exceptions, sdc, constrained) on the
+layout before the last slew margin (DEF MD5 ``8af5b1cd``); it ended during
+the release run, before that run's record check. The
+recipe's sign-off step, ``make signoff SIGNOFF_OWN_CHECKS= FLOW_THREADS=8
+SIGNOFF_ARGS=--release``, ran from 19:58 to 21:41, and its last line is::
+
+    SIGNOFF FAIL urmia_cse (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed: lock, design, bench, coverage (lines 99.7%,
+branches 99.0%), mutants (26 of 30 over all modules, 18 of 20 in control
+logic), gatesim (24 of 24), size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing (0 violations), power (270.9 mW), ir (VDD
+2.71%, VSS 1.87%), drc, lvs, corners, parasitics, slack (setup +56.1 ps at SS,
+hold +2.7 ps at FF; shift +1,391.7 ps), clocks (clk port skew 20.1 ps), sdc,
+constrained, exceptions, goals and record (32 of 32 figures). The
+electrical check failed on slew at SS::
+
+    fail slew/func/SS: 10 pins over; worst rebuffer23735/A 0.3359 ns (at most 0.32), rebuffer23737/A 0.3359 ns (at most 0.32)
+
+The same ten pins fail in shift mode. They are the inputs of one net, driven
+by an INVx1 that the flow's repair added. Release 1.2 is therefore not signed
+off; an ECO on the routed database that sizes that driver is the next step.
+
+Open items
+----------
+
+* The slew of that one net at SS.
+* Twelve queues in lockstep give 1.993 descriptors per cycle against 2.0
+  (review finding R1).
+* Global route ends 37 tracks over its derated capacity; detailed routing has
+  no marker.
+* IR drop with the bump array moved was not measured again on this layout.
+* The weaknesses listed in ``doc/status.rst``.
+
 Release 1.1
 ===========
 

@@ -771,9 +771,11 @@ this bench. Each checks a rule of the specification, not a detail of the RTL.
   is a rule of the microarchitecture (Fetch), the one exception to the rule
   above, and the run judges it from the ports.
 
-Sign-off's bench check gives 19.0 s of simulation for the twelve runs, inside
-the 40 s that it allows (``--only bench`` on this bench, 16 of 16 items
-passed).
+Sign-off's bench check gave 113 s of simulation for the twelve runs, with
+other jobs on the machine, and ``make bench`` 92 s on an idle one. That is
+over the 40 s that sign-off asks for, which it notes and passes (16 of 16
+items): the three seeds of ``sustained`` and ``sustained_spread`` take 70,000
+cycles each.
 
 .. list-table::
    :header-rows: 1
