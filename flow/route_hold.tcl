@@ -19,9 +19,10 @@ foreach inst [$block getInsts] {
 
 # The hold cells can lengthen a driver's net. Sign-off's slow-corner
 # extraction read two of their inputs at 335 and 347 ps against the limit of
-# 320 ps, where this extraction reads 259 and 261 ps, and on a later layout
-# ten inputs of repair buffers at 336 ps after a repair to a quarter under the
-# limit. Slew is repaired after them to 35% under the limit.
+# 320 ps, where this extraction reads 259 and 261 ps, so slew is repaired
+# after them to 35% under the limit. A margin reaches only what this
+# extraction reads over it: sign-off still reads ten inputs of one repair
+# inverter's net at 336 ps, a net that this repair leaves as it is.
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 repair_design -slew_margin 35 -verbose

@@ -38,10 +38,11 @@ coverage: $(COVERAGE_BUILD)/merged.dat
 	  --report $(COVERAGE_BUILD)/report.txt --uncovered $(COVERAGE_BUILD)/uncovered.txt
 
 # BAD INPUTS
-# One run alone, a bar of 101% and an exclusion that matches nothing must each fail.
+# One run alone (the first of the run list), a bar of 101% and an exclusion that
+# matches nothing must each fail.
 coverage-self-test: $(COVERAGE_BUILD)/merged.dat
 	mkdir -p $(COVERAGE_BUILD)/bad
-	$(COVERAGE_MERGE) --write $(COVERAGE_BUILD)/bad/one_run.dat "$(COVERAGE_BUILD)/runs/test=reenable.dat"
+	$(COVERAGE_MERGE) --write $(COVERAGE_BUILD)/bad/one_run.dat "$(COVERAGE_BUILD)/runs/$(firstword $(TB_RUNS)).dat"
 	! $(COVERAGE_REPORT) $(COVERAGE_BUILD)/bad/one_run.dat --exclusions $(COVERAGE_EXCLUSIONS) \
 	  --bar $(COVERAGE_BAR) > $(COVERAGE_BUILD)/bad/one_run.log
 	grep -q "^COVERAGE FAIL" $(COVERAGE_BUILD)/bad/one_run.log
