@@ -48,7 +48,9 @@ Run                                      Stage         WNS      TNS         Hold
 `repair-lanes2`_, same layout, partial   sign-off      +35.3    0           +9.5     not run   not run  not run
 `repair-lanes2`_, clean checkout 1.1     sign-off      +35.3    0           +9.5     22        0        21,872
 `repair-lanes3`_, 074b710, final         final         +43.96   0           +12.06   42        0        22,088
+`repair-lanes4`_, dd27982f, stopped      sign-off      +55.7    0           +11.1    not run   not run  21,774
 `repair-lanes4`_, 8af5b1cd, final        final         +38.25   0           +11.06   37        0        22,236
+`repair-lanes4`_, 8af5b1cd, record       sign-off      +42.7    0           +11.1    not run   not run  21,921
 `repair-lanes4`_, c9552997, final        final         +45.50   0           +3.27    37        0        22,242
 `repair-lanes4`_, release 1.2             sign-off      +56.1    0           +2.7     37        0        21,928
 =======================================  ============  =======  ==========  =======  ========  =======  ==========

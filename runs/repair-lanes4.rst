@@ -92,7 +92,8 @@ design description's run list changed, and gave the DEF of 074b710 (MD5
 ``dd27982f``): 121,166 synthesised cells, setup +43.96 ps and hold +12.06 ps
 in the flow's final report, 0 router markers, global route 42 tracks over its
 derated capacity (39 on M6), standard-cell area 22,088 um2. A release sign-off
-on it stopped at the electrical check::
+on it was stopped once its electrical check had failed, and a partial run
+with ``--record`` beside it (setup +55.7 ps, hold +11.1 ps) was stopped too::
 
     FAIL  electrical   12 of 13 items passed, 1256 s
             fail port_buffers: 1 ports meet logic with no buffer or pad between: prog_data[47]
@@ -110,8 +111,9 @@ hold requirement at ``prog_data[332]`` lay 4.7 to 12.2 ps above the layout's
 (SS, TT and FF; every other of the 6,820 arcs within 3.5 ps). It was not run
 on the second.
 
-A release sign-off on the second layout failed the electrical check on slew
-at SS::
+A partial sign-off with ``--record`` on the second layout gave setup +42.7 ps
+and hold +11.1 ps and renewed the record. A release sign-off on it was stopped
+once its electrical check had failed on slew at SS::
 
     fail slew/func/SS: 10 pins over; worst rebuffer23735/A 0.3359 ns (at most 0.32), rebuffer23737/A 0.3359 ns (at most 0.32)
 

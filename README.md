@@ -34,6 +34,10 @@ record and the gate-level runs included, and so did every own check. Release 1.0
 (commit 2d88625) was signed off with the release bars. ECO 1 stays in `eco/eco1`
 and runs at commit 5972652.
 
+Every figure in the table comes from commit feb6f5a and its layout (DEF MD5
+c9552997): the sign-off's from the release run above, the others from the make
+targets named, run on that commit.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput at two lanes | at least 2.0 descriptors per cycle | 2.000 (64 queues; the sustained workload over 30,000 cycles at seeds 1 to 3, with first beats at 100 cycles and spread from 60 to 110); 1.993 with 12 queues in lockstep | sign-off bench, `+test=workload`, `single_queue+sustained`, `random+sustained+sustained_spread`; `+test=lockstep` |
@@ -45,7 +49,7 @@ and runs at commit 5972652.
 | Core clock | setup and hold met at 1.11 GHz, every corner and mode | setup +56.1 ps (func, SS), hold +2.7 ps (func, FF); shift +1,391.7 / +2.7 ps; clk port skew 20.1 ps (at most 45) | release 1.2 sign-off |
 | SLVT share | at most 35% | 17.5% | `make targets` |
 | Outline | die at most 77,860 um2 | 228.54 x 340.65 um (77,852.9 um2), set in the flow | sign-off goals |
-| Routing | signals M1 to M7, no violation | 0 router markers, no open, short or rule violation; DRC and LVS pass; slew 336 ps on ten pins at SS (at most 320); global route 37 tracks over its derated capacity | release 1.2 sign-off, `runs/repair-lanes4.rst` |
+| Routing | signals M1 to M7, no violation | 0 router markers, no open, short or rule violation; DRC and LVS pass; global route 37 tracks over its derated capacity | release 1.2 sign-off, `runs/repair-lanes4.rst` |
 | Static IR drop | at most 3% a rail | VDD 2.71%, VSS 1.87% (over the plan's 2.5% margin on VDD) with the assumed bump array; with it moved, measured on release 1.0.1 only | release 1.2 sign-off; `doc/power.rst` |
 | Cells | about 80,000 | 121,134 synthesised | release 1.2 sign-off |
 | Sign-off | SIGNOFF PASS and every own check passing | SIGNOFF FAIL, 28 checks passed with the release bars, lock and record included; failed: electrical (slew at SS on ten pins); every own check passing | `doc/release.rst`, release 1.2 |
@@ -68,7 +72,8 @@ and runs at commit 5972652.
 
 - Sign-off's electrical check: ten pins at 336 ps of slew at SS against 320 ps, on one
   net that the flow's extraction reads under the limit; an ECO on the routed
-  database is the next step.
+  database is the next step (row `urmia_cse:electrical:slew/*/SS` in
+  `signoff/pending`).
 - Global route ends 37 tracks over its derated capacity (33 on M6); detailed routing
   has no marker.
 - Twelve queues in lockstep reach 1.993 descriptors per cycle, not 2.0 (review
