@@ -16,7 +16,9 @@ flow buffers every data input and repairs slew after the route's hold ECO to
 Sign-off
 --------
 
-Release 1.2 is commit feb6f5a; the commits after it change only documents. In
+Release 1.2 is commit feb6f5a. The commits after it change documents, the
+record, a comment of the route stage (run again, it gave the same DEF) and the
+coverage self-test's choice of run. In
 the working checkout beside the locked files, ``make final FLOW_THREADS=8``
 built the layout (DEF MD5 ``c9552997``), and a clean clone of feb6f5a rebuilt
 the same DEF in CI. The own checks ran from the recipe's list, one make call

@@ -26,7 +26,8 @@ cycles of the AR, which the 128 reorder entries cover; with first beats spread t
 repair has a bench part that fails on release 1.1's RTL and passes.
 
 Release 1.2 is not signed off. Its whole sign-off with the release bars on commit
-feb6f5a, whose code every later commit keeps, ended `SIGNOFF FAIL urmia_cse: 28
+feb6f5a (later commits change documents, a flow comment that gives the same DEF,
+and the coverage self-test's choice of run) ended `SIGNOFF FAIL urmia_cse: 28
 passed; failed: electrical`: at the slow corner ten inputs of one repair inverter's
 net see 336 ps of slew against 320 ps, a net that the flow's own extraction reads
 well under the limit (`runs/repair-lanes4.rst`). Every other check passed, the
