@@ -98,9 +98,9 @@ The whole list, with closed items, is `doc/status.rst`; the runs are in `runs/`.
 The test command is `make ci`, which `.ci/run` calls: fourteen steps, one make call
 each, from sign-off's lock, design, bench and mutant groups through the flow at full
 size to GDS and the own checks on the final database, each own check failing on its
-bad inputs. From a clean clone of commit feb6f5a with an empty home folder it passed
-all fourteen steps in 40 minutes at six threads, and rebuilt the layout with the
-release run's DEF checksum (c9552997). `make signoff` rebuilds the layout to GDS,
+bad inputs. From a clean clone of commit bdfd748 with an empty home folder it passed
+all fourteen steps in 37 minutes at eight threads (feb6f5a: 40 minutes at six), and
+rebuilt the layout with the release run's DEF checksum (c9552997). `make signoff` rebuilds the layout to GDS,
 runs every own check and the whole sign-off, and fails at the end with the list of
 what failed.
 
