@@ -96,6 +96,9 @@ $(STAMPS)/grt.stamp: FORCE
 $(STAMPS)/route.stamp: FORCE
 	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,route_eco.tcl route_hold.tcl),"ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)")
 
+$(STAMPS)/slew.stamp: FORCE
+	$(call write_stamp,$(FLOW_MAKE_DIR)/route_slew.tcl)
+
 $(STAMPS)/final.stamp: FORCE
 	$(call write_stamp,$(FLOW_MAKE_DIR)/final_layers.tcl)
 
@@ -230,8 +233,13 @@ ROUTE_HOLD_MARGIN = 4
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_REPORTS)/5_1_grt_congestion.png $(STAMPS)/route.stamp
 	$(STOCK_FLOW) POST_DETAIL_ROUTE_TCL=$(FLOW_MAKE_DIR)/route_eco.tcl ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) do-5_2_route
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
-	$(STOCK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+# The slew ECO runs on the routed database ahead of the fill cells, as a stage
+# of its own that restarts from the detailed route.
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb $(STAMPS)/slew.stamp
+	$(STOCK_FLOW) PRE_FILLCELL_TCL=$(FLOW_MAKE_DIR)/route_slew.tcl do-5_3_fillcell
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(STOCK_FLOW) do-5_route do-5_route.sdc
 
 # FINAL DATABASE AND GDS
 final: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png $(FLOW_REPORTS)/6_final_floorplan.png
