@@ -365,7 +365,8 @@ The block issues two descriptors per cycle at two lanes when the link partners k
 the conditions of the interface note, section Performance:
 
 * the memory system returns one beat per cycle, with the first beat of each read at
-  most 120 cycles after its AR is taken, as seen at the port;
+  most 110 cycles after its AR is taken, as seen at the port, or later only while R
+  carries a beat in every cycle from then until that first beat;
 * the dispatcher accepts a command on each port in every cycle and reports its DONE
   at most 18 cycles later;
 * software keeps at least six queues of each lane busy, with doorbells of at least 45

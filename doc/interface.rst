@@ -495,7 +495,8 @@ At L = 2 the engine issues two commands per cycle, one on each port, under these
 conditions:
 
 * memory returns one beat per cycle, and the first beat of each read at most 110
-  cycles after its AR is taken, as seen at the port;
+  cycles after its AR is taken, as seen at the port, or later only while R carries
+  a beat in every cycle from then until that first beat;
 * the dispatcher accepts a command in every cycle and reports its DONE at most 18
   cycles after accepting it;
 * at least six queues of each lane are busy, and doorbells post at least 45

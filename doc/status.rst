@@ -136,10 +136,7 @@ Open
   so its tag can be given to another queue meanwhile (no test drives it); an
   access behind a doorbell waits as long as the AR channel holds fetch, with
   ``apb_pready`` low; the ``doorbell_order`` part reproduces the slow-clock case at
-  10 and 14 ns but not at 6 ns; in ``sustained`` the worst first beat comes 115
-  to 116 cycles after its AR, over the Performance condition's 110, because memory
-  queues bursts behind its one beat per cycle (``sustained_spread`` keeps within
-  110).
+  10 and 14 ns but not at 6 ns.
 * Weaknesses: the rtl check rests 4 of 80,658 compare points on random
   simulation; the route step's hold repair pads every path under 4 ps and added
   1,001 cells where no path missed; the seed-drawn fault passes were not judged

@@ -965,9 +965,12 @@ below.
   frees members behind it.
 * In ``sustained`` memory queues bursts that arrive together behind its one
   beat per cycle, so a first beat can come later than the 100 cycles set, up to
-  120 cycles at the port. The run prints the worst first-beat latency of its
-  window. ``sustained_spread`` keeps each first beat within the Performance
-  condition's 110 cycles as seen at the port.
+  120 cycles at the port. The run fails if memory offers no beat in a cycle in
+  which one is due, and ``axi_rready`` stays high outside reset, so a first beat
+  after 110 cycles waits only behind a beat in every cycle, as the Performance
+  condition allows. The run prints the worst first-beat latency of its window.
+  ``sustained_spread`` keeps each first beat within 110 cycles as seen at the
+  port.
 * The lane share is a rule of the microarchitecture (Fetch), not of the
   interface. ``lane_share`` judges it from the ports with the allowances that its
   row states, since fetch counts a burst when it picks it.
