@@ -71,9 +71,9 @@
       "+test=reenable",
       "+test=rings+page_ends",
       "+test=errors+doorbell_order",
-      "+test=random+sustained_spread +seed=1",
-      "+test=random+sustained+sustained_spread +seed=2",
-      "+test=random+sustained+sustained_spread +seed=3"
+      "+test=random+sustained_spread+ring_offsets +seed=1",
+      "+test=random+sustained+sustained_spread+ring_offsets +seed=2",
+      "+test=random+sustained+sustained_spread+ring_offsets +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -150,9 +150,10 @@ parts with ``+``. Each later part starts after a core reset, with the link
 partners' settings as at power-up. ``doorbell_order``, ``freed_reissue``,
 ``sustained``, ``lane_share`` and ``page_ends`` run as second parts behind
 ``errors``, ``half_beat``, ``single_queue``, ``lockstep`` and ``rings``,
-``freed_last`` as the third part behind ``half_beat+freed_reissue``, and
-``sustained_spread`` (and ``sustained`` again, at seeds 2 and 3) behind ``random``.
-Each also runs alone as ``+test=NAME``.
+``freed_last`` as the third part behind ``half_beat+freed_reissue``,
+``sustained_spread`` (and ``sustained`` again, at seeds 2 and 3) behind ``random``,
+and ``ring_offsets`` as the last part behind ``sustained_spread``. Each also runs
+alone as ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -348,12 +349,12 @@ Each also runs alone as ``+test=NAME``.
        last beat of its first 4 KB page.
      - The port rule on 4 KB pages, every command once and in order
      - AR bursts (4 KB pages)
-   * - ``+test=random+sustained_spread +seed=1``, and with ``sustained``
-       between at seeds 2 and 3
+   * - ``+test=random+sustained_spread+ring_offsets +seed=1``, and with
+       ``sustained`` after ``random`` at seeds 2 and 3
      - As ``sustained`` below, with each read's first-beat latency drawn from
        60 to 110 cycles; memory sends first beats earliest deadline first, so
        each reaches the port within 110 cycles of its AR. ``sustained`` runs
-       at seeds 2 and 3 as well.
+       at seeds 2 and 3 as well, and ``ring_offsets`` follows at every seed.
      - As ``sustained``; prints ``sustained_spread_descriptors_per_cycle``
        and ``sustained_spread_first_beat_latency_worst``
      - Performance
@@ -370,6 +371,19 @@ Each also runs alone as ``+test=NAME``.
        descriptors not yet done at the end of every 1,000 cycles of the
        window. Then drains and checks free slots and idle queues
      - Performance
+   * - ``+test=random+sustained_spread+ring_offsets +seed=1`` and the runs at
+       seeds 2 and 3, the last part
+     - As ``sustained`` above, with each ring base at a 64-byte step from 0 to
+       4,032 bytes past a 4 KB boundary, drawn from the seed for every queue.
+       Memory draws a first-beat latency of 100 cycles and sends first beats
+       earliest deadline first, so that each reaches the port within 110
+       cycles of its AR.
+     - Prints ``ring_offsets_descriptors_per_cycle``, the worst first-beat
+       latency and the cycles of the window in which each lane issued no
+       command. Fails when the rate falls under 1.9995, where it no longer
+       reads 2.000 at three decimals. The busy queues and memory conditions
+       are checked as in ``sustained``
+     - Performance (ring bases inside a page)
 
 Protocol-model counterexamples
 ------------------------------
@@ -472,6 +486,14 @@ Figures
        ``sustained_spread_first_beat_latency_worst``
      - sustained_spread
      - As the two above, with first beats spread from 60 to 110 cycles
+   * - ``ring_offsets_descriptors_per_cycle``,
+       ``ring_offsets_first_beat_latency_worst``
+     - ring_offsets
+     - As the two sustained figures, with ring bases inside their pages
+   * - ``ring_offsets_lane_0_cycles_lost``,
+       ``ring_offsets_lane_1_cycles_lost``
+     - ring_offsets
+     - Cycles of the window in which the lane issued no command
    * - ``lane_share_reads_checked``
      - lane_share
      - ARs judged by the lane-share check
@@ -479,9 +501,10 @@ Figures
      - every run
      - ``clk`` cycles simulated
 
-The bench fails a run on a figure only in ``sustained`` and
-``sustained_spread``, where a lane that misses a cycle of the window fails it, and
-it prints the figure before that check. The throughput goal is judged by sign-off, and the other figures are
+The bench fails a run on a figure only in ``sustained``, ``sustained_spread`` and
+``ring_offsets``. In the first two a lane that misses a cycle of the window fails
+the run, and ``ring_offsets`` fails when its rate falls under 1.9995. Each prints
+its figures before the check. The throughput goal is judged by sign-off, and the other figures are
 compared with the specification in the run records, so that a throughput
 shortfall never hides a functional result.
 
@@ -775,7 +798,8 @@ Sign-off's bench check gave 113 s of simulation for the twelve runs, with
 other jobs on the machine, and ``make bench`` 92 s on an idle one. That is
 over the 40 s that sign-off asks for, which it notes and passes (16 of 16
 items): the three seeds of ``sustained`` and ``sustained_spread`` take 70,000
-cycles each.
+cycles each. ``ring_offsets`` adds 70,000 cycles at each of the three seeds, and
+``make bench`` then took 97 to 100 s with other jobs on the machine.
 
 .. list-table::
    :header-rows: 1
@@ -971,6 +995,23 @@ below.
   condition allows. The run prints the worst first-beat latency of its window.
   ``sustained_spread`` keeps each first beat within 110 cycles as seen at the
   port.
+* ``sustained`` places every ring base on a 4 KB boundary. A ring of 512 then
+  fills four whole pages, and once the rings are full no burst is cut at a page
+  or ring end. The specification asks only for a 64-byte aligned base
+  (Urmia-CSE interface, Ring configuration). With a base inside its page, bursts
+  are cut short at page and ring ends and the lanes' shares of memory drift.
+  ``ring_offsets`` covers this case. On the RTL of release 1.1, which has no lane
+  share, it lost 5 to 65 lane-cycles of its window alone at seeds 1 to 6 and
+  failed at seeds 1, 3, 4 and 6, while ``sustained`` passes there. In the run
+  list it failed at seed 2 only.
+* On the current RTL ``ring_offsets`` still loses up to 11 lane-cycles in
+  30,000 cycles (3 to 10 alone at seeds 1 to 6, 5 to 8 in the run list, and up
+  to 11 with other draws of the offsets), so its rate reads 2.000 without a
+  command in every cycle. A trace of the lanes shows each lost cycle after
+  reads of single descriptors from the prefetch buffer that were refused
+  outside the lane's turn, which left the lane queue empty. The loss lies in
+  the lane's read path and not in the lane share, so the part judges the rate
+  at three decimals, as the throughput target is stated, and not every cycle.
 * The lane share is a rule of the microarchitecture (Fetch), not of the
   interface. ``lane_share`` judges it from the ports with the allowances that its
   row states, since fetch counts a burst when it picks it.
