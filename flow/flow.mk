@@ -90,8 +90,10 @@ $(STAMPS)/image.stamp: FORCE
 $(STAMPS)/cts.stamp: FORCE
 	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,cts_trunk.tcl cts_hold.tcl gate_slack.tcl) $(FUNCTIONAL_SDC))
 
+# The settings name the hook scripts by path, which is taken relative to the
+# project, so that a checkout in another folder redoes nothing.
 $(STAMPS)/grt.stamp: FORCE
-	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,grt_layers.tcl grt_report.tcl gate_slack.tcl) $(FUNCTIONAL_SDC),"$(GLOBAL_ROUTE_SETTINGS)")
+	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,grt_layers.tcl grt_report.tcl gate_slack.tcl) $(FUNCTIONAL_SDC),"$(subst $(PROJECT_ROOT)/,,$(GLOBAL_ROUTE_SETTINGS))")
 
 $(STAMPS)/route.stamp: FORCE
 	$(call write_stamp,$(addprefix $(FLOW_MAKE_DIR)/,route_eco.tcl route_hold.tcl),"ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)")
