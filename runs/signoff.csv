@@ -9,6 +9,10 @@ urmia_cse,bench_lockstep_descriptors_per_cycle,1.993
 urmia_cse,bench_marked_commands,0
 urmia_cse,bench_marks_required,0
 urmia_cse,bench_pclk_cycles_per_doorbell,2
+urmia_cse,bench_ring_offsets_descriptors_per_cycle,1.99983
+urmia_cse,bench_ring_offsets_first_beat_latency_worst,108
+urmia_cse,bench_ring_offsets_lane_0_cycles_lost,1
+urmia_cse,bench_ring_offsets_lane_1_cycles_lost,4
 urmia_cse,bench_single_queue_descriptors_per_cycle,0.193
 urmia_cse,bench_sustained_descriptors_per_cycle,2
 urmia_cse,bench_sustained_first_beat_latency_worst,115
