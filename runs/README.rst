@@ -52,7 +52,9 @@ Run                                      Stage         WNS      TNS         Hold
 `repair-lanes4`_, 8af5b1cd, final        final         +38.25   0           +11.06   37        0        22,236
 `repair-lanes4`_, 8af5b1cd, record       sign-off      +42.7    0           +11.1    not run   not run  21,921
 `repair-lanes4`_, c9552997, final        final         +45.50   0           +3.27    37        0        22,242
-`repair-lanes4`_, release 1.2             sign-off      +56.1    0           +2.7     37        0        21,928
+`repair-lanes4`_, release 1.2            sign-off      +56.1    0           +2.7     37        0        21,928
+`slew-eco-lanes4`_, b8b0c792, final      final         +45.50   0           +3.27    37        0        22,242
+`slew-eco-lanes4`_, release 1.2.1        sign-off      +56.1    0           +2.7     37        0        21,928
 =======================================  ============  =======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
@@ -78,3 +80,4 @@ Run                                      Stage         WNS      TNS         Hold
 .. _repair-lanes2: repair-lanes2.rst
 .. _repair-lanes3: repair-lanes3.rst
 .. _repair-lanes4: repair-lanes4.rst
+.. _slew-eco-lanes4: slew-eco-lanes4.rst
