@@ -1,3 +1,57 @@
+Release 1.2.1
+=============
+
+Release 1.2.1 is the RTL of release 1.2 on its layout with one slew ECO, and
+the bench with one more part. The flow held ``scan_en`` at 0 from global
+routing on, so no repair saw the slew of the scan-enable tree, where one INVx1
+drove nine cells at 336 ps against 320 ps at SS. A stage on the routed
+database, ahead of the fill cells, now frees the test inputs, repairs slew to
+10% under the limit and routes again only the nets that it changed. On this
+layout it resized that one inverter (``runs/slew-eco-lanes4.rst``). The bench
+adds ``ring_offsets``, the sustained workload with ring bases inside their
+pages, which fails on the RTL of release 1.1. The interface note's memory
+condition for two commands per cycle allows a first beat after 110 cycles
+while R carries a beat in every cycle until it comes.
+
+Sign-off
+--------
+
+Release 1.2.1 is commit 86f2b61. In the working checkout beside the locked
+files, ``make final FLOW_THREADS=8`` rebuilt the layout from synthesis (DEF
+MD5 ``b8b0c792``), and a clean clone of 86f2b61 with an empty home folder
+passed all fourteen CI steps in 37 minutes at eight threads with the same DEF.
+The own checks ran one make call each and every one passed: equiv-final,
+latency (5 and 7 cycles), four-state-reset, restart-select-proof,
+window-check, coverage (lines 99.8%, branches 99.1%), scan-flush (16 chains,
+25,308 flops), scan-flush-timed, targets (SLVT 17.5%, restart select
++45.5 ps), clock-report, power-sources, views-check, mark-mutants and
+self-test. Those that read the layout ran on commit 83ccff3, whose layout has
+the same DEF, and those that read the bench again on 86f2b61. The bench's
+figures in the record were renewed by ``--only bench --record`` before the
+run. The recipe's sign-off step, ``make signoff SIGNOFF_OWN_CHECKS=
+FLOW_THREADS=8 SIGNOFF_ARGS=--release``, ran from 01:16 to 02:41, and its
+last line is::
+
+    SIGNOFF PASS urmia_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +56.1 ps (func, SS), hold +2.7 ps (func, FF), shift setup
++1,391.7 ps, clk port skew 20.1 ps, worst slew at SS 236 ps against 320 ps,
+IR drop VDD 2.71% and VSS 1.87%, 270.9 mW, 1,691,291 um of wire and 0 router
+violations, coverage lines 99.7% and branches 99.0%, mutants 27 of 30 over all
+modules and 18 of 20 in control logic, gatesim 24 of 24, record 36 of 36, and
+121,134 synthesised cells.
+
+Open items
+----------
+
+* Twelve queues in lockstep give 1.993 descriptors per cycle against 2.0
+  (review finding R1), and with ring bases inside their pages the lanes lose
+  up to 11 lane-cycles in 30,000, which still reads 2.000.
+* Global route ends 37 tracks over its derated capacity; detailed routing has
+  no marker.
+* IR drop with the bump array moved was not measured again on this layout.
+* The weaknesses listed in ``doc/status.rst``.
+
 Release 1.2
 ===========
 

@@ -7,6 +7,12 @@ figure. The README keeps only the short list of open items.
 Closed
 ------
 
+* Release 1.2.1 (commit 86f2b61) is signed off: the RTL of release 1.2, its
+  layout with the slew ECO (DEF MD5 ``b8b0c792``), and the bench with
+  ``ring_offsets``. Every own check passed on it, and the whole sign-off with
+  the release bars ended ``SIGNOFF PASS urmia_cse: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults`` (``doc/release.rst``,
+  ``runs/slew-eco-lanes4.rst``). A clean clone of that commit passed CI.
 * Release 1.0.1 (commit 2d88625) is signed off: in a clean checkout with an
   empty build folder, ``make signoff`` rebuilt the layout, and every own check
   passed, the timed scan flush included. Its sign-off step was stopped by the
@@ -24,9 +30,18 @@ Closed
   by the descriptors they hold (``half_beat+freed_reissue+freed_last`` and
   ``lockstep+lane_share``, each seen to fail on the RTL of release 1.1;
   ``runs/repair-lanes4.rst``).
-* The Performance condition states first beats within 110 cycles of the AR, which
-  the 128 reorder entries cover, and ``sustained_spread`` gives 2.00000 there at
-  seeds 1 to 3, as ``sustained`` does at 100 cycles (``doc/plan.rst``, Throughput).
+* The Performance condition states first beats within 110 cycles of the AR, or
+  later only behind a beat in every cycle, which the 128 reorder entries cover.
+  ``sustained_spread`` gives 2.00000 there at seeds 1 to 3, as ``sustained`` does
+  at 100 cycles (``doc/plan.rst``, Throughput).
+* Ring bases inside their 4 KB pages: ``ring_offsets`` runs the sustained
+  workload with each base at a drawn 64-byte step, fails on the RTL of release
+  1.1 (1.99927 at seed 1 alone, 1.99867 at seed 2 in the run list) and reads
+  1.99967 to 1.99990 on this RTL at seeds 1 to 6 (``doc/testplan.rst``).
+* The slew of the scan-enable tree: the flow held ``scan_en`` at 0 from global
+  routing on, so no repair saw one INVx1 net of that tree at 336 ps. A slew ECO on
+  the routed database frees the test inputs, repairs slew to 10% under the limit
+  and routes again only what it changed (``runs/slew-eco-lanes4.rst``).
 * The reissue mark's mutants: ``make mark-mutants`` catches a mark stuck at 0
   or 1 and a revision of 0, and is seen to fail on a comment-only mutant. A mark
   taken from the slot lookup alone is the same design since the freed-slot
@@ -42,7 +57,7 @@ Closed
   in the four-state one; eight of them chain further parts after a core reset. Line coverage 99.8% (913 of 915) and branch coverage
   99.3% (422 of 425) over all runs, with two exclusions and their reasons
   (``tests/coverage/exclusions.txt``).
-* Mutants: 26 of 30 over all modules (bar 85%) and 18 of 20 in control logic,
+* Mutants: 27 of 30 over all modules (bar 85%) and 18 of 20 in control logic,
   after a run that rings doorbells under a slow ``clk`` caught the doorbell
   FIFO's full compare (``doc/testplan.rst``, section Mutants).
 * The four-state reset check at four seeds, each drawing the reset lengths and
@@ -56,9 +71,9 @@ Closed
 * The flow at full size to GDS in about ten minutes of layout at eight threads:
   stations in their pin channels, clock gates with an input in their enable
   placed by their registers, memories on the register tree, 16 scan chains, a
-  hold and slew ECO on the extracted routes, a buffer on every data input, no
-  router marker, setup and hold met in the flow's final report (+38.25 ps,
-  +11.06 ps; ``runs/repair-lanes4.rst``).
+  hold and slew ECO on the extracted routes, a slew ECO with the test inputs
+  free, a buffer on every data input, no router marker, setup and hold met in
+  the flow's final report (+45.50 ps, +3.27 ps; ``runs/slew-eco-lanes4.rst``).
 * The supply grid: six-row via stacks that keep M6 within its width rule, M8 and
   M9 straps of 1.7 um at 5.4 um, and a grid of six M5 pairs over each regfile
   (``runs/grid-lanes2.rst``).
@@ -82,22 +97,13 @@ Closed
 Open
 ----
 
-* Release 1.2 (the reissue flags and lane share, the bench parts that catch
-  them, the Performance condition at 110 cycles, and a new layout) is not signed
-  off. On commit feb6f5a every own check passed, and the whole sign-off with the
-  release bars passed 28 checks, the record and the gate-level runs included, and
-  failed the electrical check on slew at SS alone: ten inputs of one repair
-  inverter's net (an INVx1 driving nine cells) at 336 ps against 320 ps. The
-  flow's own extraction reads that net under the limit, so raising the slew
-  repair's margin left it as it was; an ECO on the routed database that sizes its
-  driver remains (``doc/release.rst``, ``runs/repair-lanes4.rst``).
 * ECO 1 on the release 1.0.1 database is not released. Its scripts in
   ``eco/eco1`` run at commit 5972652 and are outside the build, since the RTL
   now holds interface revision 1 and the design is laid out anew
   (``runs/eco1-lanes2.rst``).
 
 * Global route ends 37 tracks over its derated capacity on the layout of
-  release 1.2, 33 of them on M6 beside the via stacks over the memory columns'
+  release 1.2 and 1.2.1, 33 of them on M6 beside the via stacks over the memory columns'
   edges (22 on release 1.1, 10 on release 1.0.1). Four attempts are recorded (2,211, 73, 10 and 2
   tracks); the last took the stacks over the prefetch memories out, but still
   overflowed, lost 2.4 ps of setup and was not checked for IR, so it was not kept
@@ -108,7 +114,7 @@ Open
   RTL changes were measured and none kept, because each cost the 64-queue
   workload its 2.000 (``doc/design_review.rst``, section
   Lockstep throughput; row in ``signoff/pending``).
-* Static IR drop: the layout of release 1.1 gives VDD 2.70% and VSS 1.79% with
+* Static IR drop: the layout of release 1.2.1 gives VDD 2.71% and VSS 1.87% with
   the assumed bump array, over the plan's 2.5% margin on VDD. The cases below
   were measured on release 1.0.1 and not again. With the bump array moved: the
   assumed position gave VDD 2.63% and VSS 1.85%, half a pitch in y 2.84% and in both 2.75%, but half a
@@ -118,26 +124,30 @@ Open
   at the corner brings those cases to 2.59%, so the feed is stated as a
   requirement on the quadrant (``doc/power.rst``, ``doc/integration.rst``,
   section Power).
-* Cell count: 121,134 synthesised cells (release 1.2 sign-off) against the 80,000 estimate.
-* The bench does not reproduce the lanes' drift at ring ends with memory at a
-  fixed 100 cycles: ``sustained`` gives 2.00000 at seeds 1 to 3 with and without
-  the lane share, which ``lane_share`` checks instead, as a rule of the
-  microarchitecture and with allowances for fetch's stages. Outside the
+* Cell count: 121,134 synthesised cells (release 1.2.1 sign-off) against the 80,000 estimate.
+* With ring bases inside their pages the lanes still lose 3 to 11 lane-cycles
+  in 30,000, so ``ring_offsets`` reads 2.000 at three decimals, as the target is
+  stated, but not a command on each lane in every cycle. A trace shows each lost
+  cycle after single-descriptor reads of the prefetch buffer refused outside the
+  lane's turn, which empty the lane queue; the cause lies in the lane's read
+  path, as in review finding R1, and not in the lane share. Outside the
   Performance condition, with first beats spread to 120 cycles, this RTL left a
   lane idle in up to 8 cycles of 30,000 at two seeds of three, where release
   1.1's left one (``runs/repair-lanes4.rst``).
-* The twelve runs take 92 s together, over the 40 s that sign-off asks for; its
-  bench check passes with a note.
-* Two mutants over all modules that the attempts of the test plan did not catch
-  (the reset acknowledgement timeout and the handshake's answer toggle) have no
-  check that was seen to fail on them.
+* The twelve runs take 97 to 100 s together with ``make bench`` on a loaded
+  machine, over the 40 s that sign-off asks for; its bench check passes with a
+  note.
+* The handshake's answer toggle, a mutant over all modules that the attempts of
+  the test plan did not catch, and a stuck bit of one queue's error code in
+  control logic, which was not traced, have no check that was seen to fail on
+  them.
 * Weaknesses of the repairs: a command that a port register already offers when a
   DONE frees its slot stays offered until accepted, as every offered command must,
   so its tag can be given to another queue meanwhile (no test drives it); an
   access behind a doorbell waits as long as the AR channel holds fetch, with
   ``apb_pready`` low; the ``doorbell_order`` part reproduces the slow-clock case at
   10 and 14 ns but not at 6 ns.
-* Weaknesses: the rtl check rests 4 of 80,658 compare points on random
+* Weaknesses: the rtl check rests 62 of 81,309 compare points on random
   simulation; the route step's hold repair pads every path under 4 ps and added
   1,001 cells where no path missed; the seed-drawn fault passes were not judged
   against their mutants one by one; the clock gates' move after placement was

@@ -837,6 +837,7 @@ cycles each. ``ring_offsets`` adds 70,000 cycles at each of the three seeds, and
      - First run
      - Second run
      - Third run
+     - Release 1.2
      - Now
    * - All modules
      - 26 of 30
@@ -844,18 +845,21 @@ cycles each. ``ring_offsets`` adds 70,000 cycles at each of the three seeds, and
      - 23 of 30 (77%)
      - 25 of 30 (83%)
      - 26 of 30 (87%)
+     - 27 of 30 (90%)
    * - Control logic
      - 14 of 20
      - 13 of 20 (65%)
      - 16 of 20 (80%)
      - 18 of 20 (90%)
      - 18 of 20 (90%)
+     - 18 of 20 (90%)
 
-The figures of the last column come from sign-off's ``--only mutants`` run on
-this bench (1,155 s at two workers), with both draws at their bars. The
-slow-clock doorbells catch the FIFO's full compare. The check itself still fails,
-because the pending row for the draw over all modules is now met and must be
-removed. Four survivors remain over all modules:
+The figures of the last column come from the whole sign-off of release 1.2.1.
+The slow-clock doorbells catch the FIFO's full compare. Since ``ring_offsets``
+joined the run list, the draw over all modules also catches the reset
+acknowledgement mutant below; which run catches it was not traced. Three
+survivors remain over all modules, and the first row below is kept for the
+record of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -906,7 +910,12 @@ In control logic two mutants survive:
        outstanding, which the reference model fails. A trial with sixteen
        queues against a slow memory that interleaves bursts kept 122 to 126
        entries in use, but the last burst was then always four beats long,
-       so it was not kept.
+       so it was not kept. This mutant is not in the draws of release 1.2
+       and after, whose second survivor is the next row.
+   * - ``cse_regs.sv:487``, bit 1 of one queue's next error code stuck at 1
+       outside reset
+     - Not traced. It survives the draws of release 1.2 and of release
+       1.2.1, and no run was written for it.
 
 A weakness remains in the catch of the unallocated count: it rests on the
 passes with the later page response sampling the other phase, which a timing

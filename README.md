@@ -17,64 +17,55 @@ the wide buses' stations in orange. The full layout picture is
 
 ## Status
 
-Release 1.2 (commit feb6f5a) repairs the two cases that release 1.1 left open: a
-restart-set member whose slot a DONE frees is skipped also after a refused read of
-the last index of its range, and fetch shares memory between the lanes by the
-descriptors they hold. The Performance condition now states first beats within 110
-cycles of the AR, which the 128 reorder entries cover; with first beats spread to
-120 cycles the lanes lose a few cycles in 30,000 (`runs/repair-lanes4.rst`). Each
-repair has a bench part that fails on release 1.1's RTL and passes.
+Release 1.2.1 (commit 86f2b61) is signed off with the release bars: the whole
+sign-off ended `SIGNOFF PASS urmia_cse: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`, and every own check passed. It is the RTL of
+release 1.2 on its layout with a slew ECO on the routed database, which resized
+the one scan-enable inverter that release 1.2's sign-off failed on
+(`runs/slew-eco-lanes4.rst`). The bench adds `ring_offsets`, the sustained
+workload with ring bases inside their pages, which fails on release 1.1's RTL
+and reads 2.000 on this one. The Performance condition allows a first beat
+after 110 cycles while R carries a beat in every cycle until it comes. Release
+1.2 (commit feb6f5a) repaired the freed last member of a restart set and the
+lanes' share of memory, each with a bench part that fails on release 1.1's RTL.
+ECO 1 stays in `eco/eco1` and runs at commit 5972652.
 
-Release 1.2 is not signed off. Its whole sign-off with the release bars on commit
-feb6f5a (later commits change documents, a flow comment that gives the same DEF,
-and the coverage self-test's choice of run) ended `SIGNOFF FAIL urmia_cse: 28
-passed; failed: electrical`: at the slow corner ten inputs of one repair inverter's
-net see 336 ps of slew against 320 ps, a net that the flow's own extraction reads
-well under the limit (`runs/repair-lanes4.rst`). Every other check passed, the
-record and the gate-level runs included, and so did every own check. Release 1.0.1
-(commit 2d88625) was signed off with the release bars. ECO 1 stays in `eco/eco1`
-and runs at commit 5972652.
-
-Every figure in the table comes from commit feb6f5a and its layout (DEF MD5
-c9552997): the sign-off's from the release run above, the others from the make
-targets named, run on that commit.
+Every figure in the table comes from commit 86f2b61 and its layout (DEF MD5
+b8b0c792): the sign-off's from the release run above, the others from the make
+targets named, run on that layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput at two lanes | at least 2.0 descriptors per cycle | 2.000 (64 queues; the sustained workload over 30,000 cycles at seeds 1 to 3, with first beats at 100 cycles and spread from 60 to 110); 1.993 with 12 queues in lockstep | sign-off bench, `+test=workload`, `single_queue+sustained`, `random+sustained+sustained_spread`; `+test=lockstep` |
+| Throughput at two lanes | at least 2.0 descriptors per cycle | 2.000 (64 queues; the sustained workload over 30,000 cycles at seeds 1 to 3, with first beats at 100 cycles and spread from 60 to 110, and with ring bases inside their pages, 1.99973 to 1.99983); 1.993 with 12 queues in lockstep | sign-off bench, `+test=workload`, `single_queue+sustained`, `random+sustained+sustained_spread+ring_offsets`; `+test=lockstep` |
 | Fault resume | every queue resumes from its saved counters, no command lost or repeated | every command, reissues included, matches the reference model's prediction in order (tag, resume addresses, remaining count from the last report); a command outside the restart set fails the run, a member freed by a DONE before its reissue is skipped, also after a refused read, and each run ends with 64 free slots and every queue idle | `make bench`: `faults` (15 scenarios), `half_beat+freed_reissue+freed_last` (25 and 197 trials), `random` (3 seeds); `doc/testplan.rst` |
 | APB order | an access starts after every earlier doorbell has been taken | a status read or disable right after an overflowing doorbell sees error 4 with AR held, and at `clk` periods of 6, 10 and 14 ns | `make bench`: `errors+doorbell_order` |
 | R beat to bank write | at most 6 cycles | 5 cycles | `make latency` |
 | Prefetch read to `cmd_valid` | at most 9 cycles | 7 cycles | `make latency` |
 | Restart select | one cycle, register to register | one register stage, setup slack +45.5 ps, no exception | `make targets` |
-| Core clock | setup and hold met at 1.11 GHz, every corner and mode | setup +56.1 ps (func, SS), hold +2.7 ps (func, FF); shift +1,391.7 / +2.7 ps; clk port skew 20.1 ps (at most 45) | release 1.2 sign-off |
+| Core clock | setup and hold met at 1.11 GHz, every corner and mode | setup +56.1 ps (func, SS), hold +2.7 ps (func, FF); shift +1,391.7 / +2.7 ps; clk port skew 20.1 ps (at most 45) | release 1.2.1 sign-off |
 | SLVT share | at most 35% | 17.5% | `make targets` |
 | Outline | die at most 77,860 um2 | 228.54 x 340.65 um (77,852.9 um2), set in the flow | sign-off goals |
-| Routing | signals M1 to M7, no violation | 0 router markers, no open, short or rule violation; DRC and LVS pass; global route 37 tracks over its derated capacity | release 1.2 sign-off, `runs/repair-lanes4.rst` |
-| Static IR drop | at most 3% a rail | VDD 2.71%, VSS 1.87% (over the plan's 2.5% margin on VDD) with the assumed bump array; with it moved, measured on release 1.0.1 only | release 1.2 sign-off; `doc/power.rst` |
-| Cells | about 80,000 | 121,134 synthesised | release 1.2 sign-off |
-| Sign-off | SIGNOFF PASS and every own check passing | SIGNOFF FAIL, 28 checks passed with the release bars, lock and record included; failed: electrical (slew at SS on ten pins); every own check passing | `doc/release.rst`, release 1.2 |
+| Routing | signals M1 to M7, no violation | 0 router markers, no open, short or rule violation; DRC and LVS pass; global route 37 tracks over its derated capacity | release 1.2.1 sign-off, `runs/repair-lanes4.rst` |
+| Static IR drop | at most 3% a rail | VDD 2.71%, VSS 1.87% (over the plan's 2.5% margin on VDD) with the assumed bump array; with it moved, measured on release 1.0.1 only | release 1.2.1 sign-off; `doc/power.rst` |
+| Cells | about 80,000 | 121,134 synthesised | release 1.2.1 sign-off |
+| Electrical | slew, capacitance and fanout within Liberty's limits | worst slew at SS 236 ps against 320 ps | release 1.2.1 sign-off |
+| Sign-off | SIGNOFF PASS and every own check passing | SIGNOFF PASS, 29 checks passed with the release bars, lock and record included; every own check passing | `doc/release.rst`, release 1.2.1 |
 
-## Closed in release 1.2
+## Closed in release 1.2.1
 
-- A restart-set member whose slot a DONE frees before its reissue is skipped also
-  when the last read of its range was refused, and a lane whose queues hold more
-  than 32 descriptors over another's gives up its fetch turns while the other lane
-  wants one. `freed_last` and `lane_share` fail on release 1.1's RTL and pass
-  (`runs/repair-lanes4.rst`).
-- The Performance condition and the plan's derivation state first beats within 110
-  cycles, with the reorder buffer's holding time; `sustained_spread` gives 2.00000
-  there at seeds 1 to 3.
-- The bench's parts added for the two survivors of the repair's mutant draw catch
-  them: 26 of 30 mutants over all modules and 18 of 20 in control logic.
-- Every data input meets a buffer first; port buffering had left one bare.
+- The slew of the scan-enable tree: the flow held `scan_en` at 0 from global
+  routing on, so no repair saw it. A slew ECO on the routed database frees the
+  test inputs and repairs slew to 10% under the limit (`flow/route_slew.tcl`,
+  `runs/slew-eco-lanes4.rst`).
+- The lanes' drift at ring ends with memory at a fixed 100 cycles is now
+  reproduced by the bench: `ring_offsets` fails on release 1.1's RTL (1.99927 at
+  seed 1 alone, 1.99867 at seed 2 in the run list) and passes at seeds 1 to 6.
+- The Performance condition covers first beats that wait only behind a beat in
+  every cycle, as the sustained workload's do (115 to 116 cycles at the port).
+- The global route's stamp no longer holds the checkout's folder.
 
 ## Open items
 
-- Sign-off's electrical check: ten pins at 336 ps of slew at SS against 320 ps, on one
-  net that the flow's extraction reads under the limit; an ECO on the routed
-  database is the next step (row `urmia_cse:electrical:slew/*/SS` in
-  `signoff/pending`).
 - Global route ends 37 tracks over its derated capacity (33 on M6); detailed routing
   has no marker.
 - Twelve queues in lockstep reach 1.993 descriptors per cycle, not 2.0 (review
@@ -85,11 +76,15 @@ targets named, run on that commit.
 - A command that a port register already offers when a DONE frees its slot stays offered
   until accepted, so its tag can be given to another queue meanwhile; the interface
   note keeps every offered command stable, and no test drives it.
-- The bench does not reproduce the lanes' drift at ring ends with memory at a fixed
-  100 cycles (`sustained` passes with and without the lane share); `lane_share`
-  checks the share directly. With first beats spread to 120 cycles, outside the
-  Performance condition, a lane idles in up to 8 cycles of 30,000.
-- The twelve bench runs take 92 s together, over the 40 s that sign-off asks for.
+- With ring bases inside their pages the lanes lose 3 to 11 lane-cycles in 30,000
+  (2.000 at three decimals, not a command on each lane in every cycle): single
+  reads of the prefetch buffer refused outside a lane's turn empty its queue, the
+  lane read path of review finding R1. With first beats spread to 120 cycles,
+  outside the Performance condition, a lane idles in up to 8 cycles of 30,000.
+- The twelve bench runs take 97 to 123 s together, over the 40 s that sign-off asks
+  for.
+- Mutants that no run catches: the handshake's answer toggle, and one queue's
+  error-code bit in control logic, not traced.
 
 The whole list, with closed items, is `doc/status.rst`; the runs are in `runs/`.
 
@@ -98,9 +93,9 @@ The whole list, with closed items, is `doc/status.rst`; the runs are in `runs/`.
 The test command is `make ci`, which `.ci/run` calls: fourteen steps, one make call
 each, from sign-off's lock, design, bench and mutant groups through the flow at full
 size to GDS and the own checks on the final database, each own check failing on its
-bad inputs. From a clean clone of commit bdfd748 with an empty home folder it passed
-all fourteen steps in 37 minutes at eight threads (feb6f5a: 40 minutes at six), and
-rebuilt the layout with the release run's DEF checksum (c9552997). `make signoff` rebuilds the layout to GDS,
+bad inputs. From a clean clone of commit 86f2b61 with an empty home folder it passed
+all fourteen steps in 37 minutes at eight threads, and rebuilt the layout with the
+release run's DEF checksum (b8b0c792). `make signoff` rebuilds the layout to GDS,
 runs every own check and the whole sign-off, and fails at the end with the list of
 what failed.
 
