@@ -238,7 +238,8 @@ alone as ``+test=NAME``.
        ``cmd_ready`` held low, a report, a page response and an APB write
        attempted in the first cycle after a reset, ``axi_rready`` back within
        8 ``pclk`` cycles of the later release, clean registers after each
-       core reset
+       core reset, and at the end every queue's status idle, without error
+       and with error code 0
      - Clocks and resets, R9, R11
    * - ``+test=reenable``
      - Four queues with slow reads (300 to 400 cycles). Queue 32 is disabled
@@ -852,9 +853,11 @@ cycles each. ``ring_offsets`` adds 70,000 cycles at each of the three seeds, and
      - 16 of 20 (80%)
      - 18 of 20 (90%)
      - 18 of 20 (90%)
-     - 18 of 20 (90%)
+     - 19 of 20 (95%)
 
-The figures of the last column come from the whole sign-off of release 1.2.1.
+The figures of the last column come from sign-off's ``--only bench,mutants``
+run after the status sweep joined ``resets``; the whole sign-off of release
+1.2.1 gave 27 of 30 and 18 of 20 just before it.
 The slow-clock doorbells catch the FIFO's full compare. Since ``ring_offsets``
 joined the run list, the draw over all modules also catches the reset
 acknowledgement mutant below; which run catches it was not traced. Three
@@ -890,7 +893,8 @@ record of release 1.2:
        the cycle after each load, so the extra loads change only power, and
        the RTL has no scan chains.
 
-In control logic two mutants survive:
+In control logic one mutant survives, and the second row is kept for the
+record of earlier draws:
 
 .. list-table::
    :header-rows: 1
@@ -913,9 +917,10 @@ In control logic two mutants survive:
        so it was not kept. This mutant is not in the draws of release 1.2
        and after, whose second survivor is the next row.
    * - ``cse_regs.sv:487``, bit 1 of one queue's next error code stuck at 1
-       outside reset
-     - Not traced. It survives the draws of release 1.2 and of release
-       1.2.1, and no run was written for it.
+     - Caught since ``resets`` reads every queue's status at its end and each
+       status read without an error expects code 0. Before that, no run read
+       the status of the mutated queue, and a status without an error was not
+       checked for its code. It survived the draws of release 1.2 and 1.2.1.
 
 A weakness remains in the catch of the unallocated count: it rests on the
 passes with the later page response sampling the other phase, which a timing
