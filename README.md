@@ -63,6 +63,10 @@ targets named, run on that layout.
 - The Performance condition covers first beats that wait only behind a beat in
   every cycle, as the sustained workload's do (115 to 116 cycles at the port).
 - The global route's stamp no longer holds the checkout's folder.
+- After the release commit, `resets` reads every queue's status and a status
+  without an error expects code 0, which catches the last control-logic mutant
+  of the draw: 19 of 20 in control logic, 27 of 30 over all modules (sign-off's
+  bench and mutant groups on commit d6e6233).
 
 ## Open items
 
@@ -83,8 +87,8 @@ targets named, run on that layout.
   outside the Performance condition, a lane idles in up to 8 cycles of 30,000.
 - The twelve bench runs take 97 to 123 s together, over the 40 s that sign-off asks
   for.
-- Mutants that no run catches: the handshake's answer toggle, and one queue's
-  error-code bit in control logic, not traced.
+- The handshake's answer toggle is a mutant that no run catches; the specification
+  does not bound the completion time that it changes.
 
 The whole list, with closed items, is `doc/status.rst`; the runs are in `runs/`.
 
