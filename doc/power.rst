@@ -153,7 +153,7 @@ that is 3.6 W/mm\ :sup:`2` with the specification's macro figures, against the
 The layout of release 1.1 (``6_final.def`` with MD5 ``87a292e8``) reads
 270.3 mW and, with the pad points, VDD 2.70% (18.9 mV, at the page-request
 table) and VSS 1.79% (12.5 mV) in its whole sign-off run. The IR cases below
-were run on the layout of release 1.0.1 (MD5 ``9d96a1b6``) and not again, one run each of the case's configuration with
+were run on the layout of release 1.0.1 (MD5 ``9d96a1b6``), one run each of the case's configuration with
 ``--only power,ir -j 2``, two runs side by side, each in 19 to 20 minutes.
 Every run reads 269.8 mW, the power of the whole sign-off run
 ``runs/signoff-gates-lanes2.rst``, whose pad-point figures the first row
@@ -173,6 +173,26 @@ Corner VDD fed  2.59% (18.1 mV)  cell          1.54% (10.8 mV)  table         ye
 Corner VSS fed  1.51% (10.6 mV)  cell          2.59% (18.1 mV)  mcb29         yes
 ==============  ===============  ============  ===============  ============  =========
 
+The cases ran again on the layout of release 1.2.1 (MD5 ``b8b0c792``), with
+``--only power,ir -j 2`` and three runs side by side; the pad points are those
+of its whole sign-off run. Every run reads 270.9 mW. The pattern is that of
+release 1.0.1, each figure up to 0.12 points higher, and the fed corners stay
+within the limit.
+
+==============  ===============  ============  ===============  ============  =========
+Case            VDD drop         VDD worst at  VSS drop         VSS worst at  Within 3%
+==============  ===============  ============  ===============  ============  =========
+Pad points      2.71% (19.0 mV)  table         1.87% (13.1 mV)  mcb25         yes
+Half pitch x    1.57% (11.0 mV)  queue         3.22% (22.6 mV)  mcb1          no, VSS
+Half pitch y    2.94% (20.5 mV)  table         1.36% (9.5 mV)   mcb27         yes
+Half pitch xy   1.83% (12.8 mV)  mcb30         2.83% (19.8 mV)  mcb1          yes
+Single point    4.34% (30.4 mV)  table         3.17% (22.2 mV)  mcb27         no, both
+Corner VDD      3.80% (26.6 mV)  table         1.59% (11.1 mV)  table         no, VDD
+Corner VSS      1.53% (10.7 mV)  mcb27         3.71% (26.0 mV)  mcb1          no, VSS
+Corner VDD fed  2.53% (17.7 mV)  mcb27         1.59% (11.1 mV)  table         yes
+Corner VSS fed  1.53% (10.7 mV)  mcb27         2.62% (18.3 mV)  mcb3          yes
+==============  ===============  ============  ===============  ============  =========
+
 The places are:
 
 * table: the east macro of the page-request table,
@@ -180,6 +200,8 @@ The places are:
 * mcb1, mcb29 and mcb31: the memory clock buffers ``memory_clock_buffer_1``
   (216.3, 322.4), ``memory_clock_buffer_29`` (152.4, 322.4) and
   ``memory_clock_buffer_31`` (184.8, 322.7), BUFx12f cells in the north band;
+  on release 1.2.1 also mcb3 (120.0, 322.4), mcb25 (55.2, 322.4), mcb27
+  (87.6, 322.7) and mcb30 (172.5, 322.7);
 * hold: the hold buffer ``hold37907`` (55.3, 322.4);
 * queue: the queue-state regfile ``u_fetch.g_qstate[1].u_sram.u_macro``
   (125.9, 310.3);

@@ -49,7 +49,9 @@ Open items
   up to 11 lane-cycles in 30,000, which still reads 2.000.
 * Global route ends 37 tracks over its derated capacity; detailed routing has
   no marker.
-* IR drop with the bump array moved was not measured again on this layout.
+* IR drop with the bump array moved reaches 3.80% on this layout unless a pad
+  of each rail feeds the north-east corner (measured after the release run,
+  ``doc/power.rst``).
 * The weaknesses listed in ``doc/status.rst``.
 
 Release 1.2

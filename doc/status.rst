@@ -115,15 +115,14 @@ Open
   workload its 2.000 (``doc/design_review.rst``, section
   Lockstep throughput; row in ``signoff/pending``).
 * Static IR drop: the layout of release 1.2.1 gives VDD 2.71% and VSS 1.87% with
-  the assumed bump array, over the plan's 2.5% margin on VDD. The cases below
-  were measured on release 1.0.1 and not again. With the bump array moved: the
-  assumed position gave VDD 2.63% and VSS 1.85%, half a pitch in y 2.84% and in both 2.75%, but half a
-  pitch in x reaches 3.12% on VSS, the worst corner offsets 3.68% (VDD) and
-  3.59% (VSS), and one point a pad 4.22% and 3.13%. Every miss with pad points
-  lies at the north-east corner, where no pad fits. One added pad of the rail
-  at the corner brings those cases to 2.59%, so the feed is stated as a
-  requirement on the quadrant (``doc/power.rst``, ``doc/integration.rst``,
-  section Power).
+  the assumed bump array, over the plan's 2.5% margin on VDD. With the bump
+  array moved, on the same layout: half a pitch in y gives 2.94% and in both
+  2.83%, but half a pitch in x reaches 3.22% on VSS, the worst corner offsets
+  3.80% (VDD) and 3.71% (VSS), and one point a pad 4.34% and 3.17%. Every miss
+  with pad points lies at the north-east corner, where no pad fits. One added
+  pad of the rail at the corner brings those cases to 2.53% and 2.62%, so the
+  feed is stated as a requirement on the quadrant (``doc/power.rst``,
+  ``doc/integration.rst``, section Power).
 * Cell count: 121,134 synthesised cells (release 1.2.1 sign-off) against the 80,000 estimate.
 * With ring bases inside their pages the lanes still lose 3 to 11 lane-cycles
   in 30,000, so ``ring_offsets`` reads 2.000 at three decimals, as the target is

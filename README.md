@@ -46,7 +46,7 @@ targets named, run on that layout.
 | SLVT share | at most 35% | 17.5% | `make targets` |
 | Outline | die at most 77,860 um2 | 228.54 x 340.65 um (77,852.9 um2), set in the flow | sign-off goals |
 | Routing | signals M1 to M7, no violation | 0 router markers, no open, short or rule violation; DRC and LVS pass; global route 37 tracks over its derated capacity | release 1.2.1 sign-off, `runs/repair-lanes4.rst` |
-| Static IR drop | at most 3% a rail | VDD 2.71%, VSS 1.87% (over the plan's 2.5% margin on VDD) with the assumed bump array; with it moved, measured on release 1.0.1 only | release 1.2.1 sign-off; `doc/power.rst` |
+| Static IR drop | at most 3% a rail | VDD 2.71%, VSS 1.87% (over the plan's 2.5% margin on VDD) with the assumed bump array; with it moved up to 3.80% at the north-east corner, 2.62% with a pad of each rail fed there | release 1.2.1 sign-off; its power and ir checks on the moved arrays, `doc/power.rst` |
 | Cells | about 80,000 | 121,134 synthesised | release 1.2.1 sign-off |
 | Electrical | slew, capacitance and fanout within Liberty's limits | worst slew at SS 236 ps against 320 ps | release 1.2.1 sign-off |
 | Sign-off | SIGNOFF PASS and every own check passing | SIGNOFF PASS, 29 checks passed with the release bars, lock and record included; every own check passing | `doc/release.rst`, release 1.2.1 |
@@ -63,6 +63,8 @@ targets named, run on that layout.
 - The Performance condition covers first beats that wait only behind a beat in
   every cycle, as the sustained workload's do (115 to 116 cycles at the port).
 - The global route's stamp no longer holds the checkout's folder.
+- The moved bump arrays' IR cases ran again on this layout, after the release
+  commit (sign-off's power and ir checks of each case's configuration).
 - After the release commit, `resets` reads every queue's status and a status
   without an error expects code 0, which catches the last control-logic mutant
   of the draw: 19 of 20 in control logic, 27 of 30 over all modules (sign-off's
@@ -74,8 +76,8 @@ targets named, run on that layout.
   has no marker.
 - Twelve queues in lockstep reach 1.993 descriptors per cycle, not 2.0 (review
   finding R1).
-- IR drop with the bump array moved (up to 3.68% unless a pad of each rail feeds the
-  north-east corner) was measured on release 1.0.1 and not again on this layout.
+- IR drop with the bump array moved reaches 3.80% on this layout unless a pad of each
+  rail feeds the north-east corner, which the integration note requires.
 - Cell count 121,134 against the 80,000 estimate.
 - A command that a port register already offers when a DONE frees its slot stays offered
   until accepted, so its tag can be given to another queue meanwhile; the interface
@@ -97,9 +99,9 @@ The whole list, with closed items, is `doc/status.rst`; the runs are in `runs/`.
 The test command is `make ci`, which `.ci/run` calls: fourteen steps, one make call
 each, from sign-off's lock, design, bench and mutant groups through the flow at full
 size to GDS and the own checks on the final database, each own check failing on its
-bad inputs. From a clean clone of commit 86f2b61 with an empty home folder it passed
-all fourteen steps in 37 minutes at eight threads, and rebuilt the layout with the
-release run's DEF checksum (b8b0c792). `make signoff` rebuilds the layout to GDS,
+bad inputs. From a clean clone of commit a56f120 with an empty home folder it passed
+all fourteen steps in 33 minutes at eight threads (86f2b61: 37 minutes), and rebuilt
+the layout with the release run's DEF checksum (b8b0c792). `make signoff` rebuilds the layout to GDS,
 runs every own check and the whole sign-off, and fails at the end with the list of
 what failed.
 
