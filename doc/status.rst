@@ -129,7 +129,8 @@ Open
   stated, but not a command on each lane in every cycle. A trace shows each lost
   cycle after single-descriptor reads of the prefetch buffer refused outside the
   lane's turn, which empty the lane queue; the cause lies in the lane's read
-  path, as in review finding R1, and not in the lane share. Outside the
+  path, as in review finding R1, and not in the lane share (row in
+  ``signoff/pending``). Outside the
   Performance condition, with first beats spread to 120 cycles, this RTL left a
   lane idle in up to 8 cycles of 30,000 at two seeds of three, where release
   1.1's left one (``runs/repair-lanes4.rst``).
@@ -144,6 +145,10 @@ Open
   access behind a doorbell waits as long as the AR channel holds fetch, with
   ``apb_pready`` low; the ``doorbell_order`` part reproduces the slow-clock case at
   10 and 14 ns but not at 6 ns.
+* The slew ECO stage repeats the route step's slew repair with the test inputs
+  free, and its bookkeeping of changed cells and nets; freeing them in the route
+  step's own repair would make the stage needless, but changes the signed
+  layout, so it was not done.
 * Weaknesses: the rtl check rests 62 of 81,309 compare points on random
   simulation; the route step's hold repair pads every path under 4 ps and added
   1,001 cells where no path missed; the seed-drawn fault passes were not judged

@@ -54,7 +54,10 @@ Run                                      Stage         WNS      TNS         Hold
 `repair-lanes4`_, c9552997, final        final         +45.50   0           +3.27    37        0        22,242
 `repair-lanes4`_, release 1.2            sign-off      +56.1    0           +2.7     37        0        21,928
 `slew-eco-lanes4`_, b8b0c792, final      final         +45.50   0           +3.27    37        0        22,242
+`slew-eco-lanes4`_, 83ccff3, stopped     sign-off      passed   0           passed   not run   not run  not kept
 `slew-eco-lanes4`_, release 1.2.1        sign-off      +56.1    0           +2.7     37        0        21,928
+`slew-eco-lanes4`_, moved bump arrays    sign-off      not run  not run     not run  not run   not run  not run
+`ring-offsets-lanes4`_, bench study      bench         not run  not run     not run  not run   not run  not run
 =======================================  ============  =======  ==========  =======  ========  =======  ==========
 
 .. _place-lanes2: place-lanes2.rst
@@ -81,3 +84,4 @@ Run                                      Stage         WNS      TNS         Hold
 .. _repair-lanes3: repair-lanes3.rst
 .. _repair-lanes4: repair-lanes4.rst
 .. _slew-eco-lanes4: slew-eco-lanes4.rst
+.. _ring-offsets-lanes4: ring-offsets-lanes4.rst

@@ -76,6 +76,31 @@ added, the whole sign-off of release 1.2.1 (commit 86f2b61) ended:
 A clean clone of 86f2b61 passed CI in 37 minutes at eight threads and rebuilt
 the same DEF.
 
+The stopped run's electrical check, before the row was removed:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 1584 s
+           fail pending/slew/*/SS: nothing fails under the pending row urmia_cse:electrical:slew/*/SS: remove the row
+
+Its slack check passed (36 of 36); its figures were not kept, since the next
+run emptied the folder.
+
+After the release run, the moved bump arrays' configurations ran their power
+and ir checks on this layout (``doc/power.rst``): 3.22% to 3.80% at the
+north-east corner where no pad of the far rail lies near it, and 2.53% and
+2.62% with one pad of that rail fed there.
+
+.. code-block:: text
+
+   fail drop/VDD: 3.7991 % (at most 3), 26.6 mV at u_fault.g_table[1].u_sram.u_macro (222.188, 310.272)   corner_vdd
+   drop/VDD: 2.5293 % (at most 3), 17.7 mV at memory_clock_buffer_27 (87.588, 322.65)                      corner_vdd_fed
+
+Not done, to keep the signed layout: the route step's own slew repair could
+free the test inputs as this stage does, which would make the stage needless;
+the stage repeats that step's bookkeeping of changed cells and nets rather
+than sharing it.
+
 Not checked: hold through the resized inverter, since sign-off holds
 ``scan_en`` constant in both modes and times no path through it; the shift
 mode's switching of ``scan_en`` is judged by slew alone.

@@ -30,9 +30,11 @@ after 110 cycles while R carries a beat in every cycle until it comes. Release
 lanes' share of memory, each with a bench part that fails on release 1.1's RTL.
 ECO 1 stays in `eco/eco1` and runs at commit 5972652.
 
-Every figure in the table comes from commit 86f2b61 and its layout (DEF MD5
-b8b0c792): the sign-off's from the release run above, the others from the make
-targets named, run on that layout.
+Every figure in the table comes from the layout of commit 86f2b61 (DEF MD5
+b8b0c792): the sign-off's from the release run above on 86f2b61, `make targets`
+and `make latency` from the own checks on 83ccff3 and 86f2b61 (same DEF), and
+the moved bump arrays' IR from the power and ir checks of each case's
+configuration on a56f120 (same DEF, `doc/power.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,7 +47,7 @@ targets named, run on that layout.
 | Core clock | setup and hold met at 1.11 GHz, every corner and mode | setup +56.1 ps (func, SS), hold +2.7 ps (func, FF); shift +1,391.7 / +2.7 ps; clk port skew 20.1 ps (at most 45) | release 1.2.1 sign-off |
 | SLVT share | at most 35% | 17.5% | `make targets` |
 | Outline | die at most 77,860 um2 | 228.54 x 340.65 um (77,852.9 um2), set in the flow | sign-off goals |
-| Routing | signals M1 to M7, no violation | 0 router markers, no open, short or rule violation; DRC and LVS pass; global route 37 tracks over its derated capacity | release 1.2.1 sign-off, `runs/repair-lanes4.rst` |
+| Routing | signals M1 to M7, no violation | 0 router markers, no open, short or rule violation; DRC and LVS pass; global route 37 tracks over its derated capacity | release 1.2.1 sign-off, `runs/slew-eco-lanes4.rst` |
 | Static IR drop | at most 3% a rail | VDD 2.71%, VSS 1.87% (over the plan's 2.5% margin on VDD) with the assumed bump array; with it moved up to 3.80% at the north-east corner, 2.62% with a pad of each rail fed there | release 1.2.1 sign-off; its power and ir checks on the moved arrays, `doc/power.rst` |
 | Cells | about 80,000 | 121,134 synthesised | release 1.2.1 sign-off |
 | Electrical | slew, capacitance and fanout within Liberty's limits | worst slew at SS 236 ps against 320 ps | release 1.2.1 sign-off |
@@ -85,7 +87,8 @@ targets named, run on that layout.
 - With ring bases inside their pages the lanes lose 3 to 11 lane-cycles in 30,000
   (2.000 at three decimals, not a command on each lane in every cycle): single
   reads of the prefetch buffer refused outside a lane's turn empty its queue, the
-  lane read path of review finding R1. With first beats spread to 120 cycles,
+  lane read path of review finding R1 (row in `signoff/pending`). With first
+  beats spread to 120 cycles,
   outside the Performance condition, a lane idles in up to 8 cycles of 30,000.
 - The twelve bench runs take 97 to 123 s together, over the 40 s that sign-off asks
   for.
