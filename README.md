@@ -102,9 +102,9 @@ The whole list, with closed items, is `doc/status.rst`; the runs are in `runs/`.
 The test command is `make ci`, which `.ci/run` calls: fourteen steps, one make call
 each, from sign-off's lock, design, bench and mutant groups through the flow at full
 size to GDS and the own checks on the final database, each own check failing on its
-bad inputs. From a clean clone of commit a56f120 with an empty home folder it passed
-all fourteen steps in 33 minutes at eight threads (86f2b61: 37 minutes), and rebuilt
-the layout with the release run's DEF checksum (b8b0c792). `make signoff` rebuilds the layout to GDS,
+bad inputs. From a clean clone of commit 091369e with an empty home folder it passed
+all fourteen steps in 30 minutes at eight threads (a56f120: 33 minutes, 86f2b61: 37),
+and rebuilt the layout with the release run's DEF checksum (b8b0c792). `make signoff` rebuilds the layout to GDS,
 runs every own check and the whole sign-off, and fails at the end with the list of
 what failed.
 
